@@ -1,0 +1,700 @@
+Powell-XSM interface
+====================
+
+Powell-XSM takes six dual-polarization IF feeds on ``tap_*``, forms averaged
+auto and cross spectra for each feed, detects carriers and reports them as
+context packets on ``context_*``. Control packets on ``control_*`` write and
+read the registers. This page gives every port and register of both levels,
+the packet formats, and the outcome wherever two requests can meet on one
+address or resource. The arithmetic of the data path is in the plan,
+section "Data path arithmetic".
+
+All numbers are decimal unless written with ``0x``. Bit 0 is the least
+significant bit. Signed values are two's complement.
+
+Top level ``xsm_top``
+---------------------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 678 ps (1.475 GHz)
+   * - ``sample_clk``
+     - in
+     - 1
+     -
+     - Sample clock, 2,712 ps (368.75 MHz), asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``sample_rst_n``
+     - in
+     - 1
+     - async
+     - Sample reset, active low
+   * - ``tap_data``
+     - in
+     - 384
+     - ``sample_clk``
+     - Feed k on bits 64k+63 to 64k, laid out as in "Tap word"
+   * - ``tap_valid``
+     - in
+     - 6
+     - ``sample_clk``
+     - Bit k qualifies feed k
+   * - ``control_tdata``
+     - in
+     - 64
+     - ``core_clk``
+     - Control packet beat
+   * - ``control_tkeep``
+     - in
+     - 8
+     - ``core_clk``
+     - Ignored. Every beat is taken as eight valid bytes
+   * - ``control_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - Last beat of a control packet
+   * - ``control_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - AXI4-Stream valid
+   * - ``control_tready``
+     - out
+     - 1
+     - ``core_clk``
+     - AXI4-Stream ready
+   * - ``context_tdata``
+     - out
+     - 64
+     - ``core_clk``
+     - Context or acknowledgement packet beat
+   * - ``context_tkeep``
+     - out
+     - 8
+     - ``core_clk``
+     - Always ``0xFF`` while ``context_tvalid`` is 1, 0 otherwise
+   * - ``context_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - Last beat of a packet
+   * - ``context_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - AXI4-Stream valid
+   * - ``context_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - AXI4-Stream ready
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable. 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 10
+     - ``core_clk``, ``sample_clk``
+     - Scan chain inputs. Chains 0 to 8 shift on ``core_clk``, chain 9 on ``sample_clk``
+   * - ``scan_out``
+     - out
+     - 10
+     - ``core_clk``, ``sample_clk``
+     - Scan chain outputs
+
+Both AXI4-Stream ports follow the usual rules: a beat transfers on a rising
+edge of ``core_clk`` where valid and ready are both 1, and a source holds its
+beat and valid until it transfers. ``context_tvalid`` never depends on
+``context_tready`` in the same cycle.
+
+Tap word
+~~~~~~~~
+
+Each feed carries one sample of polarization A and one of polarization B per
+``sample_clk`` cycle in which its ``tap_valid`` bit is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the feed's 64
+     - Field
+   * - 63:48
+     - A in-phase (I), signed 16 bits
+   * - 47:32
+     - A quadrature (Q), signed 16 bits
+   * - 31:16
+     - B in-phase (I), signed 16 bits
+   * - 15:0
+     - B quadrature (Q), signed 16 bits
+
+The nominal rate is one sample on every ``sample_clk`` cycle. A feed may
+pause (``tap_valid`` bit low) at any time. Every sample that is accepted is
+either used or counted as lost (see "Loss and restart").
+
+Resets
+~~~~~~
+
+Both resets are asynchronous inputs, active low. Each must be held low for at
+least 16 ``sample_clk`` periods (43.4 ns), which covers the two-stage
+synchronizers of both domains and the registered reset fan-out. Both clocks
+must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``core_rst_n`` low
+     - Every ``core_clk`` register of the top and of the six partitions is
+       reset. The six tap FIFOs are held in reset on both sides. Samples on
+       ``tap_*`` are not accepted. ``control_tready`` and ``context_tvalid``
+       are 0. Registers return to their reset values. Window memories keep
+       their contents but are not read.
+   * - ``sample_rst_n`` low
+     - Every ``sample_clk`` register is reset and the six tap FIFOs are held
+       in reset on both sides. Samples on ``tap_*`` are not accepted. The
+       core domain keeps running. Control packets are accepted, and records
+       already in the record path are still delivered. When the reset ends,
+       each partition restarts its framer and averaging interval (the
+       restart mark), so no frame spans the reset.
+   * - Both low
+     - Both of the above.
+
+Timing of the release, with each reset changed away from a clock edge:
+
+* The core domain leaves reset on the fourth rising edge of ``core_clk``
+  after ``core_rst_n`` rises, provided that ``sample_rst_n`` is high. From
+  that edge on, ``control_tready`` may rise, so the first control beat can
+  transfer on the fifth edge. The tap FIFOs leave reset once the same release
+  has also passed the sample-domain synchronizer.
+* A tap FIFO accepts samples again from the fourth rising edge of
+  ``sample_clk`` after the later of the two resets has ended in the sample
+  domain. Samples presented before that edge are ignored, and are neither
+  used nor counted as lost.
+* The first sample accepted after any reset is sample number 0 of its feed
+  (see "Timestamp").
+
+Loss and restart
+~~~~~~~~~~~~~~~~
+
+Each feed has an asynchronous FIFO of 8 entries from ``sample_clk`` to
+``core_clk``. The core side takes one entry per ``core_clk`` cycle whenever
+the FIFO holds one, so at the nominal rate it never fills. A sample that
+arrives while the FIFO is full is lost: it is dropped, the feed's bit in
+``TOP_STATUS`` is set, and the next accepted sample carries the restart mark.
+
+The restart mark is the partition's ``sample_restart`` input. It is 1 on the
+first sample after a reset of either domain and on the first sample after a
+loss in the FIFO. A partition that sees it discards its partial half-frame,
+restarts its sample count at 0 (the marked sample is number 0), and drops the
+averaging interval in progress.
+
+Control packets
+~~~~~~~~~~~~~~~
+
+A control packet is a sequence of 64-bit beats ending with ``control_tlast``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 63:60
+     - Packet type. Must be 6 (command)
+   * - 0
+     - 59:32
+     - Rest of the header word. Not checked
+   * - 0
+     - 31:0
+     - Stream ID: 0 to 5 selects partition 0 to 5, 255 selects all six
+       partitions, 128 selects the top's own registers
+   * - 1
+     - 63:32
+     - Control and acknowledge mode (CAM). Bit 63 requests an
+       acknowledgement. Other bits are not checked
+   * - 1
+     - 31:0
+     - Message ID, returned in the acknowledgement
+   * - 2 onwards
+     - 63
+     - Operation: 1 write, 0 read
+   * - 2 onwards
+     - 62:42
+     - Not checked
+   * - 2 onwards
+     - 41:32
+     - Register address
+   * - 2 onwards
+     - 31:0
+     - Write data. Not checked for a read
+
+A packet may hold any number of operations, including none. Operations are
+carried out in order, one at a time. A packet of one beat, or one whose type
+is not 6, or whose stream ID is not 0 to 5, 128 or 255, is refused: none of
+its operations is carried out.
+
+A read addressed to all partitions (stream ID 255) is refused with an error
+answer and makes no bus transfer, because six answers would meet on one bus.
+Writes in the same packet are still carried out.
+
+Acknowledgement packets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The control decoder returns an acknowledgement packet on ``context_*`` for
+every control packet that requests one, holds at least one read, or is
+refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 63:60
+     - Packet type 6
+   * - 0
+     - 59
+     - 1: acknowledgement
+   * - 0
+     - 58
+     - 1 if the packet was refused or any of its reads was refused
+   * - 0
+     - 57:52
+     - 0
+   * - 0
+     - 51:48
+     - Packet count: the number of acknowledgement packets sent since reset,
+       modulo 16
+   * - 0
+     - 47:32
+     - Packet size in 32-bit words, 4 + 2 × (number of reads answered)
+   * - 0
+     - 31:0
+     - Stream ID of the control packet
+   * - 1
+     - 63:32
+     - CAM of the control packet
+   * - 1
+     - 31:0
+     - Message ID of the control packet
+   * - 2 onwards
+     - 63
+     - 1 if this read was refused (its data is then 0)
+   * - 2 onwards
+     - 62:42
+     - 0
+   * - 2 onwards
+     - 41:32
+     - Register address of the read
+   * - 2 onwards
+     - 31:0
+     - Read data
+
+There is one answer beat for each read operation, in the order of the reads.
+A refused packet's acknowledgement has no answer beats. The decoder holds up
+to 32 beats of acknowledgements. While a packet's answers cannot be queued,
+``control_tready`` is 0, so no acknowledgement is ever lost.
+
+Context packets
+~~~~~~~~~~~~~~~
+
+Each finished average of a partition is scanned once, and the scan is
+reported in one context packet, with or without records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 63:60
+     - Packet type 4 (context)
+   * - 0
+     - 59:56
+     - 0
+   * - 0
+     - 55:54
+     - TSI, 0 (no integer timestamp)
+   * - 0
+     - 53:52
+     - TSF, 1 (sample count timestamp)
+   * - 0
+     - 51:48
+     - Packet count: context packets of this partition since reset, modulo 16
+   * - 0
+     - 47:32
+     - Packet size in 32-bit words, 8 + 6 × N
+   * - 0
+     - 31:0
+     - Stream ID: the partition number, 0 to 5
+   * - 1
+     - 63:0
+     - Fractional timestamp: the sample number of the interval's first
+       frame pair (see "Timestamp")
+   * - 2
+     - 63:32
+     - Context indicator field 0, ``0x00080000`` (state and event
+       indicators present)
+   * - 2
+     - 31:0
+     - State and event indicators. Bits 5:0 are the records of this scan
+       that were dropped (saturating at 63). Bit 19 is 0 in this revision.
+       Other bits are 0
+   * - 3
+     - 63:56
+     - Averaging count minus 1
+   * - 3
+     - 55:51
+     - Product scale shift s of the interval
+   * - 3
+     - 50:45
+     - N, the number of records that follow (0 to 32)
+   * - 3
+     - 44:0
+     - 0
+   * - 4 + 3r
+     - 63:42, 41:32, 31:0
+     - Record r: 0, bin number, noise estimate
+   * - 5 + 3r
+     - 63:32, 31:0
+     - Record r: Pxx sum, Pyy sum (unsigned)
+   * - 6 + 3r
+     - 63:32, 31:0
+     - Record r: Pxy real sum, Pxy imaginary sum (signed)
+
+Records appear in the order in which the scan found them (see the plan,
+section "CFAR"). ``context_tlast`` is 1 on the packet's last beat.
+
+Every record that the CFAR flags either reaches ``context_*`` or is counted:
+it adds one to the partition's ``DROPPED_RECORDS`` register, to the
+dropped-records field of its scan, and gives one pulse on the partition's
+``record_overflow`` output. A scan of up to 32 records is delivered without
+loss when the six partitions scan together at an averaging count of 1 and
+``context_tready`` is always 1.
+
+Egress order
+~~~~~~~~~~~~
+
+The context port carries two sources, the record merge and the
+acknowledgements. They are arbitrated only between packets. When both have a
+packet waiting, the source that did not send the previous packet goes first.
+The record merge takes one partition's whole scan at a time and grants the
+partitions in turn, starting after the last partition that was granted, so
+each partition waits for at most five others. Packets of one partition leave
+in the order of its scans. Acknowledgements leave in the order of their
+control packets.
+
+Top registers (stream ID 128)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0
+     - ``TOP_ID``
+     - read
+     - ``0x58534D54``
+     - Identifies the top
+   * - 1
+     - ``TOP_STATUS``
+     - read, clears on read
+     - 0
+     - Bits 5:0: feed k lost a sample in its tap FIFO. Bit 8 is 0 in this
+       revision. Other bits are 0
+
+A read of ``TOP_STATUS`` returns the bits and clears them. A loss in the same
+cycle as the clearing read sets its bit again, so it is never missed. Writes
+to the top's registers, and reads of other addresses, have no effect and read
+0.
+
+Partition level ``xsm_part``
+----------------------------
+
+Ports
+~~~~~
+
+Every input is registered at the partition's edge and every output comes
+from a register, so a port's timing is one register-to-register hop to the
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, already synchronized by the top
+   * - ``sample_valid``
+     - in
+     - 1
+     - A sample pair from the tap FIFO
+   * - ``sample_restart``
+     - in
+     - 1
+     - Restart mark, qualified by ``sample_valid``
+   * - ``sample_data``
+     - in
+     - 64
+     - The tap word
+   * - ``config_valid``
+     - in
+     - 1
+     - A register access
+   * - ``config_write``
+     - in
+     - 1
+     - 1 write, 0 read
+   * - ``config_address``
+     - in
+     - 10
+     - Register address
+   * - ``config_write_data``
+     - in
+     - 32
+     - Write data
+   * - ``config_read_data``
+     - out
+     - 32
+     - Read data, 0 when ``config_read_valid`` is 0
+   * - ``config_read_valid``
+     - out
+     - 1
+     - Answer to a read, exactly 4 cycles after it
+   * - ``record_valid``
+     - out
+     - 1
+     - A record beat
+   * - ``record_ready``
+     - in
+     - 1
+     - Credit return: one credit for each cycle in which it is 1
+   * - ``record_data``
+     - out
+     - 65
+     - Record beat. Bit 64 marks the first beat of a scan
+   * - ``record_overflow``
+     - out
+     - 1
+     - One-cycle pulse for each record dropped
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs
+
+Sample port
+~~~~~~~~~~~
+
+A sample transfers in each cycle where ``sample_valid`` is 1. The partition
+accepts one in every cycle, so the port has no ready. Samples come at most
+one in four cycles on average, and may come back to back.
+
+Config port
+~~~~~~~~~~~
+
+An access transfers in each cycle where ``config_valid`` is 1. Accesses are
+at least two cycles apart, and a read is answered before the next access
+begins. A read of address a returns, exactly 4 cycles later, the value that
+the latest earlier write to a left, or the register's current value for a
+status register.
+
+Record port
+~~~~~~~~~~~
+
+The record port is credit based, because the hop to the spine is registered
+at both ends and a plain ready would lose the beats in flight. The partition
+holds 4 credits after reset. It may drive ``record_valid`` only while it holds
+a credit, and spends one credit per beat. Each cycle in which ``record_ready``
+is 1 returns one credit. The top returns a credit when it frees the entry that
+a beat used, and its receiver holds 4 beats.
+
+A scan is sent only when the scan is complete, as 2 + 3 × N beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bit 64
+     - Bits 63:0
+   * - 0
+     - 1
+     - Bits 47:0: the timestamp. Bits 63:48: 0
+   * - 1
+     - 0
+     - Bits 63:56: averaging count minus 1. Bits 55:51: scale shift s.
+       Bits 50:45: N. Bits 44:39: dropped records (saturating at 63).
+       Bits 38:0: 0
+   * - 2 + 3r to 4 + 3r
+     - 0
+     - Record r, the three beats of the context packet
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses on ``config_address``. A register's unused bits
+read 0 and ignore writes. Addresses that are not listed read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0
+     - ``PART_ID``
+     - read
+     - ``0x58500000`` + ``WORD_WIDTH``
+     - Identifies the partition and its word width
+   * - 1
+     - ``AVERAGE_COUNT``
+     - read, write
+     - 0
+     - Bits 7:0: averaging count minus 1 (1 to 256 frame pairs)
+   * - 2
+     - ``CFAR_SCALE``
+     - read, write
+     - 64
+     - Bits 7:0: threshold scale, in sixteenths of the noise mean
+   * - 3
+     - ``CFAR_GUARD``
+     - read, write
+     - 2
+     - Bits 1:0: guard cells on each side of the bin under test
+   * - 4
+     - ``CFAR_FLOOR``
+     - read, write
+     - 0
+     - Bits 31:0: smallest statistic that can be flagged
+   * - 5
+     - ``LOST_SAMPLES``
+     - read
+     - 0
+     - Bits 15:0: samples lost at the framer, saturating at 65,535
+   * - 6
+     - ``DROPPED_RECORDS``
+     - read
+     - 0
+     - Bits 15:0: records dropped at the record buffer, saturating
+   * - 7
+     - ``SCANS``
+     - read
+     - 0
+     - Bits 15:0: scans started, modulo 65,536
+   * - 8
+     - ``DISCARDS``
+     - read
+     - 0
+     - Bits 15:0: averaging intervals dropped without a scan, modulo 65,536
+   * - 256 to 511
+     - ``WINDOW``
+     - read, write
+     - not reset
+     - Word k holds window coefficient 2k in bits 15:0 and 2k+1 in bits
+       31:16, unsigned, in units of 2^-16
+
+The window memory is not cleared by reset and must be loaded before the
+results mean anything. Tap n of a frame (n = 0 to 1,023) uses coefficient n
+for n < 512 and coefficient 1,023 − n otherwise, so the window is symmetric.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Window memory
+     - Config write and framer read in one cycle
+     - The framer reads in alternate cycles while it reads a frame. A write
+       waits in a one-entry register for the next free cycle, at most one
+       cycle. Because accesses are at least two cycles apart, no write is
+       lost
+   * - Window memory
+     - Config read and framer read
+     - The read waits for the next free cycle and is still answered in 4
+       cycles
+   * - Window memory
+     - Write and read of one word in consecutive accesses
+     - The read returns the new value
+   * - Window and average
+     - Window write while a frame pair is being read
+     - That pair is discarded, and the interval in progress is dropped
+       without a scan (see the plan, section "Averaging intervals")
+   * - ``AVERAGE_COUNT``
+     - Write during an interval
+     - The interval in progress is dropped. The next frame pair whose reading
+       starts after the write begins a new interval with the new count
+   * - CFAR registers
+     - Write during a scan
+     - The scan uses the values that it latched when it started
+   * - Status counters
+     - Increment and read in one cycle
+     - The read returns the value before the increment
+   * - Accumulator bank
+     - Update and CFAR read
+     - They never meet: the CFAR reads only while the FFT delivers
+       polarization A, when no update is written (see the plan, section
+       "Accumulator slots")
+   * - Record buffer
+     - Record and full buffer
+     - The record is dropped and counted. A scan that starts while the scan
+       queue is full is dropped whole, each flagged record counted
+   * - Record merge
+     - Two partitions with a scan waiting
+     - The one next in turn after the last granted goes first, and keeps the
+       grant for its whole scan
+   * - Context port
+     - Acknowledgement and scan packet waiting
+     - They alternate, packet by packet
+   * - ``TOP_STATUS``
+     - Loss and clearing read in one cycle
+     - The bit is set after the read

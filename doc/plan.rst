@@ -1,0 +1,344 @@
+Powell-XSM specification
+========================
+
+Powell-XSM is the wideband IF cross-spectrum monitor of the DIFI gateway
+chip. Each of its six partitions (``xsm_part``, instances ``u_part0`` to
+``u_part5``) takes one dual-polarization feed, windows 1,024-sample frames at
+50% overlap, transforms polarization A and then polarization B with one
+streaming FFT, forms the auto spectra Pxx and Pyy and the cross spectrum
+Pxy = A·conj(B), averages them over 1 to 256 frame pairs, and scans each
+finished average with a cell-averaging CFAR. The top (``xsm_top``) brings the
+samples into the core clock, decodes control packets, and merges the carrier
+records into context packets. Ports, registers and packet formats are in the
+interface description. This page gives the function exactly enough to build a
+bit-exact model, and the clocking, floorplan and budgets of the layout.
+
+Sizing parameter
+----------------
+
+``WORD_WIDTH`` (W below) is the width of each real component in the FFT and
+the product unit. It is set in the package ``xsm_pkg`` and nowhere else, and
+may be 12 to 18. It changes dynamic range only. Every memory keeps its size at
+every setting, and the bits that a setting does not use are written as 0.
+
+Partition data flow
+-------------------
+
+Samples arrive at most one pair every four cycles on average, so 512 new
+samples of each polarization arrive every 2,048 cycles. A frame pair is the
+frame of polarization A followed by the frame of polarization B over the same
+1,024 sample times. The framer reads a pair at one sample per cycle, so a
+pair takes 2,048 cycles and the partition finishes one 1,024-bin update every
+2,048 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memories
+   * - framer
+     - ``xsm_framer``
+     - 6 x ``fakeram_256x64`` (overlap history), 1 x ``fakeram7_256x32`` (window)
+   * - FFT
+     - ``xsm_fft``
+     - 7 x ``fakeregfile_128x64``, 1 x ``fakeregfile_64x64`` (delay lines)
+   * - product
+     - ``xsm_product``
+     - 1 x ``fakeram_256x128``, 1 x ``fakeram7_256x32`` (polarization A spectrum)
+   * - accumulator
+     - ``xsm_accumulator``
+     - 4 x ``fakeram_256x128`` (Pxx, Pyy, Re Pxy, Im Pxy)
+   * - CFAR
+     - ``xsm_cfar``
+     -
+   * - record buffer
+     - ``xsm_record_buffer``
+     -
+   * - registers
+     - ``xsm_registers``
+     -
+
+Framer
+------
+
+Overlap history
+~~~~~~~~~~~~~~~
+
+Each polarization has three banks of 256 words. A bank holds one half-frame
+of 512 samples, two samples per word: sample 2w in bits 31:0 and sample 2w+1
+in bits 63:32 of word w, each as Q in bits 31:16 and I in bits 15:0 of its
+half. The three banks of a polarization form a ring, and the banks of A and
+B are written together.
+
+Samples are numbered from 0 at the first sample after a reset or restart
+mark. Half-frame h holds samples 512h to 512h+511. A frame is two consecutive
+half-frames, so frame pair p (p ≥ 0) covers half-frames p and p+1 and starts
+at sample 512p. That number is the pair's timestamp.
+
+Reading a pair
+~~~~~~~~~~~~~~
+
+A pair becomes ready when its second half-frame is complete. The framer reads
+a ready pair as soon as it is not reading another one: first the 1,024
+samples of A (half-frame p, then p+1), then the 1,024 samples of B, one sample
+per cycle with no gap. A half-frame's bank is released for writing when its
+last read of polarization B has been issued.
+
+When the next half-frame must start in a bank that is not yet released, the
+framer has overrun. It then drops samples (each adds one to
+``LOST_SAMPLES``) until that bank is released, and restarts as for a restart
+mark with the first sample that it keeps. At the nominal rate a new
+half-frame starts 512 cycles after its bank is released, so the framer
+tolerates 512 cycles of phase wander ahead, and any amount behind.
+
+A restart mark discards the half-frame being written and any complete
+half-frame that has not started a pair, so the next pair is built only from
+samples after the mark. A pair that the framer is already reading is
+finished.
+
+Window
+~~~~~~
+
+For sample x (signed 16-bit I or Q) at tap n of its frame, with window
+coefficient c (unsigned 16-bit, see ``WINDOW``), the windowed component is
+
+    y = (x·c + 2^(31−W)) >> (32−W)
+
+where >> is an arithmetic shift (rounding toward minus infinity). The result
+always fits W bits, so no saturation is needed. I and Q use the same
+coefficient.
+
+The framer reads one window word every other cycle while it reads a frame.
+A register write to the window waits in a one-entry register for a cycle in
+which the framer does not read, at most one cycle.
+
+Pair marks
+~~~~~~~~~~
+
+Each pair carries marks from the framer to the accumulator, in order with
+its data:
+
+* restart: the interval in progress is dropped, and this pair starts a new
+  interval. Set on the first pair after a restart mark, after an overrun,
+  after a write to ``AVERAGE_COUNT`` or after a window write that landed
+  between pairs;
+* discard: a window write landed while this pair was being read, so the pair
+  mixes two windows. The interval in progress is dropped, this pair is not
+  accumulated, and the next pair starts a new interval;
+* the averaging count (from ``AVERAGE_COUNT`` when the pair's reading
+  started) and the timestamp.
+
+FFT
+---
+
+The FFT is a radix-2² single-path delay feedback pipeline of 1,024 points in
+decimation in frequency. It takes one complex sample per cycle when valid and
+may pause at any cycle. It transforms each group of 1,024 consecutive valid
+inputs as one frame, and delivers output position k of a frame as bin
+bitrev10(k), where bitrev10 reverses the ten bits of k. A frame's outputs
+leave during the next frame's inputs, since the pipeline holds 1,023 samples.
+
+Arithmetic
+~~~~~~~~~~
+
+The exact result is defined by the following algorithm on a frame
+x[0..1023] of W-bit complex values. Five levels l = 0 to 4 work on blocks of
+M = 1024/4^l values. In a block, the value at offset m = (M/2)a + (M/4)b + c
+(a, b ∈ {0, 1}, 0 ≤ c < M/4) goes through:
+
+1. First butterfly (stage 2l+1), on the values at a = 0 and a = 1 of the same
+   b and c: the value at a = 0 becomes (u + v) >> 1 and the one at a = 1
+   becomes (u − v) >> 1, on each real component, where u is the a = 0 value
+   and v the a = 1 value.
+2. Trivial rotation: the value at a = 1, b = 1 is multiplied by −j, giving
+   (re, im) → (im, −re). −re saturates to 2^(W−1) − 1 where re = −2^(W−1).
+3. Second butterfly (stage 2l+2), on the values at b = 0 and b = 1 of the
+   same a and c, as in step 1.
+4. Twiddle, for l < 4: the value at (a, b, c) is multiplied by
+   w = W_M^(c·(a + 2b)), where W_M^e = exp(−j2πe/M). The factor is stored
+   as (wr, wi) = (floor(cos(2πe/M)·2^(W−1) + 0.5),
+   floor(−sin(2πe/M)·2^(W−1) + 0.5)), signed W+1 bits. Where e = 0 the value
+   passes unchanged. Otherwise
+
+       re' = sat((re·wr − im·wi + 2^(W−2)) >> (W−1))
+       im' = sat((re·wi + im·wr + 2^(W−2)) >> (W−1))
+
+   where sat clamps to the W-bit signed range.
+
+After level l, each block of M/4 values at one (a, b) is a block of level
+l+1. The value at offset k of the frame after level 4 is bin bitrev10(k) of
+the transform, scaled by 2^−10 (one halving per butterfly stage).
+
+Delay lines
+~~~~~~~~~~~
+
+Stage s (1 to 10) holds a feedback delay of 2^(10−s) samples. The delays of
+512, 256, 128 and 64 samples are memories (four, two, one and one
+``fakeregfile`` macro, one complex sample per 64-bit word: I in bits W−1:0,
+Q in bits 32+W−1:32, the rest 0). The delays of 32 samples and fewer are
+flip-flops. A delay line never reads and writes one address in the same
+cycle.
+
+Every real multiply in the window, FFT and product units has two pipeline
+registers.
+
+Product
+-------
+
+Polarization A's spectrum is stored four bins per word in 256 words of 160
+bits (``fakeram_256x128`` for bits 127:0 and ``fakeram7_256x32`` for bits
+159:128). Four consecutive FFT outputs are positions 4m to 4m+3, which are
+bins b, b+512, b+256 and b+768 with b = bitrev8(m). They go to word b, bin
+b + 256j in lane j (bits 40j+39 to 40j), as I in bits W−1:0 and Q in bits
+20+W−1:20 of the lane, the rest 0.
+
+When polarization B's bin arrives, with A's bin (ar, ai) and B's (br, bi):
+
+    Pxx = ar² + ai²
+    Pyy = br² + bi²
+    Re Pxy = ar·br + ai·bi
+    Im Pxy = ai·br − ar·bi
+
+Each is then scaled by the interval's shift s:
+
+    s = max(0, 2W + n − 31), where n = ceil(log2(averaging count))
+    P' = (P + 2^(s−1)) >> s  for s > 0, else P
+
+So that every sum of up to 2^n scaled products fits a signed 32-bit word:
+|P| ≤ 2^(2W−1), so each scaled term is at most 2^(30−n) and the sum at most
+2^30. At W = 16 the shift is 1 for a count of 1 and 9 for 256, so the range
+of an average follows W and its count.
+
+Accumulator
+-----------
+
+Four single-port banks of 256 words (``fakeram_256x128``) hold the 32-bit
+sums of Pxx, Pyy, Re Pxy and Im Pxy, bin b + 256j in lane j (bits 32j+31 to
+32j) of word b, in the same order as the product unit's store.
+
+Accumulator slots
+~~~~~~~~~~~~~~~~~
+
+An update of word b reads the word in one cycle (slot 0), registers the read
+data in the next (slot 1), and writes the four sums in the cycle after
+(slot 2). The next word's four bins cannot be ready before slot 4, so
+updates never overlap. The first pair of an interval writes the scaled
+products alone (the clear).
+
+The CFAR reads the banks only while the FFT delivers polarization A. That
+phase holds 1,024 valid outputs and so lasts at least 1,024 cycles, and it
+writes no accumulator word. A scan starts when the last update of its
+interval has been written and ends after at most 256 + 2 × 11 + 64 reads and
+stalls, well inside that phase. So every word of a finished average is read
+before the next interval's first write to it. The bench asserts that no
+accumulator write occurs while a scan is in progress.
+
+Averaging intervals
+~~~~~~~~~~~~~~~~~~~
+
+An interval is the averaging count's number of consecutive accumulated
+pairs. It starts with the first pair after reset, or after a pair marked
+restart or discard, or after the previous interval ended. When its last pair
+has been accumulated, the CFAR scans it. A dropped interval adds one to
+``DISCARDS`` and is not scanned.
+
+CFAR
+----
+
+For each bin b the statistic is x[b] = (Pxx[b] + Pyy[b]) >> 1, from the
+sums, 32 bits. With G from ``CFAR_GUARD`` and eight training cells on each
+side, the noise sum is
+
+    S[b] = sum over k = G+1 to G+8 of (x[(b−k) mod 1024] + x[(b+k) mod 1024])
+
+and bin b is flagged when both
+
+    x[b] · 256 > S[b] · CFAR_SCALE
+    x[b] > CFAR_FLOOR
+
+hold. The record's noise estimate is S[b] >> 4.
+
+The scan reads words 256 − (G+8) to 255, then 0 to 255, then 0 to G+7 of the
+Pxx and Pyy banks, and evaluates the four lanes of a word together. Records
+are written in the order of word b and then lane j, so bin b + 256j. A word
+with flagged bins is read again from all four banks for the records, and
+the scan pauses one cycle for each record beyond the first.
+
+Record buffer
+-------------
+
+The record buffer holds 32 records and a queue of 4 scan summaries. A scan
+that starts while the summary queue has a free entry reserves it, so the end
+of a scan is never lost. Its records enter while the record store has room,
+and the rest are dropped and counted. When the scan ends, its summary (count
+N, dropped records, averaging count, shift and timestamp) enters the queue,
+and only then is the scan sent, so the top never waits for an incomplete
+scan.
+
+Stated maximum of records per scan: 32. At an averaging count of 1 each
+partition scans every 2,048 cycles. A scan of 32 records is 4 + 96 = 100
+beats on the context port, so the six scans take at most 600 of those 2,048
+cycles, and each partition's store is empty again before its next scan.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+   * - tap FIFO (6)
+     - ``xsm_tap_fifo``
+   * - control decoder
+     - ``xsm_control_decoder``
+   * - config bus
+     - ``xsm_config_bus``
+   * - record merge
+     - ``xsm_record_merge``
+   * - context builder
+     - ``xsm_context_builder``
+   * - reset and test
+     - ``xsm_reset``
+
+Tap FIFO
+~~~~~~~~
+
+Eight entries of 65 bits (the tap word and the restart mark), Gray-coded
+pointers with two-stage synchronizers. Both sides are held in reset while
+either domain is in reset. The write side sets its restart flag during reset
+and on a loss, and clears it with the next word that it writes.
+
+Config bus
+~~~~~~~~~~
+
+A registered bus runs from the control decoder in the east strip west along
+the spine, with one register stage per partition column, and the read answers
+return east through one register stage per column. A partition answers 4
+cycles after a read arrives. The decoder waits for the answer of each read
+before it issues the next access, and keeps accesses at least two cycles
+apart.
+
+Record merge
+~~~~~~~~~~~~
+
+Each partition's record port ends in a 4-beat receiver in the spine below it,
+which returns a credit as each beat leaves. The merge is a registered chain
+from west to east, one stage per column, each hop credit-based with a 4-beat
+receiver. The grant is held for one partition's whole scan (2 + 3N beats, N
+from the scan's second beat) and passed on in turn.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``sample_clk`` are asynchronous. Each reset input passes a
+two-stage synchronizer in each domain and then a registered fan-out, so a
+domain's registers see a synchronous reset. A partition's ``core_rst_n`` is
+the top's registered core reset. The tap FIFOs' sides are held in reset by
+the OR of both domains' resets, each synchronized into that side's clock.
+
+Scan flip-flops (``SDFH``) have no asynchronous reset, so every register uses
+the synchronous reset. Clock gates (``ICG``) take ``scan_en`` as their test
+enable. Each SRAM clock pin is gated by its access enable, because the
+macros' Liberty charges energy on every clock edge.
