@@ -314,9 +314,14 @@ refused.
      - Read data
 
 There is one answer beat for each read operation, in the order of the reads.
-A refused packet's acknowledgement has no answer beats. The decoder holds up
-to 32 beats of acknowledgements. While a packet's answers cannot be queued,
-``control_tready`` is 0, so no acknowledgement is ever lost.
+A refused packet's acknowledgement has no answer beats. A packet may hold up
+to 14 reads. Reads beyond the 14th are refused: they are not carried out, get
+no answer beat, and set bit 58.
+
+The decoder holds up to 32 beats of acknowledgements and takes the first beat
+of a control packet only when 16 of them are free, so a packet's
+acknowledgement always fits. Until then ``control_tready`` is 0, so no
+acknowledgement is ever lost.
 
 Context packets
 ~~~~~~~~~~~~~~~

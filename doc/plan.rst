@@ -342,3 +342,20 @@ Scan flip-flops (``SDFH``) have no asynchronous reset, so every register uses
 the synchronous reset. Clock gates (``ICG``) take ``scan_en`` as their test
 enable. Each SRAM clock pin is gated by its access enable, because the
 macros' Liberty charges energy on every clock edge.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's own
+registers, as the chip integrator times a hardened block, and the registers
+on port paths are held within 30 ps of that mean. The insertion delay of the
+clock tree is therefore not part of a budget. At the top, the 238 ps left by
+the context egress (678 − 440) hold clock-to-output (about 75 ps), the output
+buffer and wire from the east strip's flops to the pins, OCV and the 20 ps
+uncertainty. This is why those flops sit at the east edge.
+
+The partition's ports are registered on both sides of its edge, and the
+spine's registers sit within about 20 um of the pin edge. Each partition port
+gets 30% of the period (203 ps) as input and output delay, which covers the
+other side's clock-to-output or setup, the short wire, and the skew between
+the two levels' trees.

@@ -1,0 +1,29 @@
+module xsm_sram_256x32 (
+  input  logic         clock,
+  input  logic         scan_en,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic macro_clock;
+
+  xsm_clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (enable),
+    .scan_en     (scan_en),
+    .gated_clock (macro_clock)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk     (macro_clock),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
