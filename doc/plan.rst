@@ -105,9 +105,11 @@ coefficient c (unsigned 16-bit, see ``WINDOW``), the windowed component is
 
     y = (x·c + 2^(31−W)) >> (32−W)
 
-where >> is an arithmetic shift (rounding toward minus infinity). The result
-always fits W bits, so no saturation is needed. I and Q use the same
-coefficient.
+where >> is an arithmetic shift (rounding toward minus infinity), clamped to
+the W-bit signed range. The clamp acts only for W of 14 or less, where
+x = 32,767 with a coefficient near 65,535 rounds up to 2^(W−1). I and Q use
+the same coefficient. A window word written during pair p is used from pair
+p+1, and one written between pairs from the next pair.
 
 The framer reads one window word every other cycle while it reads a frame.
 A register write to the window waits in a one-entry register for a cycle in
