@@ -9,7 +9,7 @@ module ICGx1_ASAP7_75t_R (
 
   always_latch
     if (!CLK)
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
 
   assign GCLK = CLK & enable_latched;
 
