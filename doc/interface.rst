@@ -665,8 +665,9 @@ Requests that meet
        lost
    * - Window memory
      - Config read and framer read
-     - The read waits for the next free cycle and is still answered in 4
-       cycles
+     - The config read takes the memory in the cycle it arrives, and the
+       framer's read moves one cycle later. The framer reads ahead, so its
+       output is unchanged, and the read is answered in 4 cycles
    * - Window memory
      - Write and read of one word in consecutive accesses
      - The read returns the new value

@@ -95,7 +95,15 @@ tolerates 512 cycles of phase wander ahead, and any amount behind.
 A restart mark discards the half-frame being written and any complete
 half-frame that has not started a pair, so the next pair is built only from
 samples after the mark. A pair that the framer is already reading is
-finished.
+finished, and so is a pair whose start is decided in the cycle of the mark.
+The marked sample goes to the current write bank if it is free, otherwise to
+the next free bank in ring order. The first pair after reset is marked
+restart.
+
+In detail, the bank of a pair's first half-frame is released after tap 1,534
+of the pair (its last read of B) has been issued, and a sample can be written
+there one cycle later. The bank of the second half-frame stays for the next
+pair. Timestamps wrap at 2^48.
 
 Window
 ~~~~~~
@@ -125,11 +133,14 @@ its data:
   interval. Set on the first pair after a restart mark, after an overrun,
   after a write to ``AVERAGE_COUNT`` or after a window write that landed
   between pairs;
-* discard: a window write landed while this pair was being read, so the pair
-  mixes two windows. The interval in progress is dropped, this pair is not
+* discard: a window write landed (was written to the memory) in one of the
+  pair's 2,048 read cycles, so the pair mixes two windows. Such a pair does
+  not also mark the next pair restart. The interval in progress is dropped, this pair is not
   accumulated, and the next pair starts a new interval;
-* the averaging count (from ``AVERAGE_COUNT`` when the pair's reading
-  started) and the timestamp.
+* the averaging count and the timestamp. A write to ``AVERAGE_COUNT``
+  reaches the framer one cycle after the register block sees it, and the
+  first pair whose start is decided in that cycle or later takes the new
+  count and is marked restart.
 
 FFT
 ---
