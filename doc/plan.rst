@@ -253,8 +253,17 @@ Averaging intervals
 An interval is the averaging count's number of consecutive accumulated
 pairs. It starts with the first pair after reset, or after a pair marked
 restart or discard, or after the previous interval ended. When its last pair
-has been accumulated, the CFAR scans it. A dropped interval adds one to
-``DISCARDS`` and is not scanned.
+has been accumulated, the CFAR scans it. Its count, shift and timestamp are
+those of its first pair.
+
+A pair marked discard drops the open interval and is not accumulated. A pair
+marked restart drops the open interval and begins a new one. A pair marked
+both acts as discard. A dropped interval adds one to ``DISCARDS`` when the
+marked pair's B frame starts, and is not scanned. A mark with no interval
+open drops nothing, and an interval that has completed is no longer open.
+
+The marks travel in a queue of up to three entries, and the oldest is taken
+when the first B output of a pair reaches the product unit.
 
 CFAR
 ----
@@ -273,10 +282,18 @@ and bin b is flagged when both
 hold. The record's noise estimate is S[b] >> 4.
 
 The scan reads words 256 − (G+8) to 255, then 0 to 255, then 0 to G+7 of the
-Pxx and Pyy banks, and evaluates the four lanes of a word together. Records
-are written in the order of word b and then lane j, so bin b + 256j. A word
-with flagged bins is read again from all four banks for the records, and
-the scan pauses one cycle for each record beyond the first.
+Pxx and Pyy banks, one per cycle, and evaluates the four lanes of a word
+together. On the reads before the wrap, lane j takes the data of lane j−1,
+and after it lane j+1, so the window runs on around the spectrum. Records are
+written in the order of word b and then lane j, so bin b + 256j. A word with
+k stored records is read again from all four banks in place of the next
+scan read, and the scan then pauses k cycles. The settings ``CFAR_SCALE``,
+``CFAR_GUARD`` and ``CFAR_FLOOR`` are latched when the scan starts, and both
+compares are strict.
+
+A scan starts the cycle after the last update of its interval and ends at
+most 256 + 2 × 11 + 2 × 32 + 10 = 352 cycles later, while the next B frame's
+first update comes at least 1,027 cycles after that last update.
 
 Record buffer
 -------------
@@ -287,7 +304,11 @@ of a scan is never lost. Its records enter while the record store has room,
 and the rest are dropped and counted. When the scan ends, its summary (count
 N, dropped records, averaging count, shift and timestamp) enters the queue,
 and only then is the scan sent, so the top never waits for an incomplete
-scan.
+scan. Room for a record is decided when its word's flags are known, lanes in
+order 0 to 3. A store entry is freed when its record's third beat is sent,
+and a summary entry after the scan's last beat. A scan dropped whole still
+counts in ``SCANS``. Drop pulses leave one per cycle, so they can trail the
+scan by up to about 1,000 cycles, but each is given.
 
 Stated maximum of records per scan: 32. At an averaging count of 1 each
 partition scans every 2,048 cycles. A scan of 32 records is 4 + 96 = 100
