@@ -1,7 +1,7 @@
 package xsm_pkg;
 
   // sizing parameter, 12 to 18
-  localparam int WORD_WIDTH = 16;
+  localparam int WORD_WIDTH = 12;
 
   // frame and spectrum
   localparam int FFT_POINTS = 1024;
