@@ -1,0 +1,38 @@
+include = "signoff/xsm_part.limits.toml"
+design = "designs/xsm_part.json"
+
+[files]
+synth = "build/xsm_part/synth/xsm_part.v"
+def = "build/xsm_part/final/xsm_part.def"
+gds = "build/xsm_part/final/xsm_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/xsm_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/xsm_part.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
