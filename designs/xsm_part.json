@@ -62,17 +62,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=registers",
       "+test=records",
       "+test=window",
+      "+test=cfar",
       "+test=resets",
-      "+test=wander",
-      "+test=cfar"
+      "+test=reset_sweep",
+      "+test=wander"
     ],
-    "instance": "dut.u_part0"
+    "instance": "dut.u_part0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/xsm_model.py",

@@ -74,16 +74,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=registers",
       "+test=records",
       "+test=window",
+      "+test=cfar",
       "+test=resets",
-      "+test=wander",
-      "+test=cfar"
-    ]
+      "+test=reset_sweep",
+      "+test=wander"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/xsm_model.py",
