@@ -6,6 +6,24 @@ synth = "build/xsm_part/synth/xsm_part.v"
 def = "build/xsm_part/final/xsm_part.def"
 gds = "build/xsm_part/final/xsm_part.gds"
 
+# port budgets derived from the top's floorplan (specification, "Port budgets")
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.203]
+output_ns = [0.0, 0.203]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/xsm_part.func.sdc"]
