@@ -1,0 +1,17 @@
+THREADS ?= 6
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL   := laypnr
+VIEW_TOOL  := openroad
+SIGNOFF    := signoff
+
+# synthesis reads its settings from the environment, see tools/synth.tcl
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route runs one stage script and exits
+PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# pictures need the open tool's drawing, which runs headless
+VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(VIEW_TOOL) -version
