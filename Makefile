@@ -1,0 +1,184 @@
+LEVEL ?= xsm_part
+
+include tools/tools.mk
+
+BUILD    := build/$(LEVEL)
+ifeq ($(LEVEL),xsm_top)
+FLOW_DIR := flow/top
+else
+FLOW_DIR := flow/part
+endif
+
+# platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+MACROS := fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
+
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+
+# synthesis maps to LVT and RVT, timing repair may add SLVT
+SYNTH_CELL_LIBS := $(call vt_libs,LVT) $(call vt_libs,RVT)
+REPAIR_CELL_LIBS := $(call vt_libs,SLVT)
+MACRO_LIBS      := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS       := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+REPAIR_LEFS     := $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS      := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# flops without a scan twin, latches and the scan cells themselves stay out of synthesis
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# sources
+RTL_PACKAGE := rtl/xsm_pkg.sv
+RTL_FILES   ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+PART_UNITS  := xsm_framer xsm_fft xsm_product xsm_accumulator xsm_cfar xsm_record_buffer xsm_registers
+TOP_UNITS   := xsm_tap_fifo xsm_control_decoder xsm_config_bus xsm_record_merge xsm_context_builder xsm_reset
+ifeq ($(LEVEL),xsm_top)
+KEEP_UNITS  ?= $(TOP_UNITS)
+BLACKBOX    ?= xsm_part
+PART_VIEWS  := build/xsm_part/abstract
+else
+KEEP_UNITS  ?= $(PART_UNITS)
+BLACKBOX    ?=
+PART_VIEWS  :=
+endif
+
+SDC_FUNC  := flow/constraints/$(LEVEL).func.sdc
+SDC_SHIFT := flow/constraints/$(LEVEL).shift.sdc
+
+export LEVEL THREADS PLATFORM_DIR
+export SYNTH_TOP       := $(LEVEL)
+export SYNTH_SOURCES   := $(RTL_FILES)
+export SYNTH_LIBS      := $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
+export SYNTH_LEFS      := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+export SYNTH_SDC       := $(SDC_FUNC)
+export SYNTH_DONT_USE  := $(DONT_USE)
+export SYNTH_KEEP      := $(KEEP_UNITS)
+export SYNTH_BLACKBOX  := $(BLACKBOX)
+export SYNTH_OUT       := $(BUILD)/synth
+export FLOW_CELL_LIBS  := $(SYNTH_CELL_LIBS) $(REPAIR_CELL_LIBS)
+export FLOW_MACRO_LIBS := $(MACRO_LIBS)
+export FLOW_LEFS       := $(TECH_LEF) $(CELL_LEFS) $(REPAIR_LEFS) $(MACRO_LEFS)
+export FLOW_DONT_USE   := $(DONT_USE)
+export FLOW_SDC_FUNC   := $(SDC_FUNC)
+export FLOW_SDC_SHIFT  := $(SDC_SHIFT)
+export FLOW_PART_VIEWS := $(PART_VIEWS)
+
+# A stage reruns when the hash of what it reads changes, not its date. The hash file is
+# rewritten only when its content differs, and the stage's done mark depends on it.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# run one layout script: stage, script, input database, log name
+define run_stage
+	@mkdir -p $(BUILD)/$(1)
+	@echo "== $(LEVEL) $(1) $(4)"
+	@start=$$(date +%s); \
+	STAGE=$(1) STAGE_IN=$(3) STAGE_OUT=$(BUILD)/$(1) REPORT_MODE=$(4) \
+	$(PNR) $(2) > $(BUILD)/$(1)/$(4).log 2>&1; rc=$$?; \
+	echo "$(1) $(4) $$(( $$(date +%s) - start )) s rc=$$rc" >> $(BUILD)/times.txt; \
+	if [ $$rc -ne 0 ]; then tail -20 $(BUILD)/$(1)/$(4).log; exit $$rc; fi
+endef
+
+STAGES := synth floorplan scan_swap pdn place scan_stitch spares detail_place report abstract
+
+.PHONY: all $(STAGES) clean versions script FORCE
+all: report $(if $(filter xsm_part,$(LEVEL)),abstract)
+
+synth: $(BUILD)/synth/done
+floorplan: $(BUILD)/floorplan/done
+scan_swap: $(BUILD)/scan_swap/done
+pdn: $(BUILD)/pdn/done
+place: $(BUILD)/place/done
+scan_stitch: $(BUILD)/scan_stitch/done
+spares: $(BUILD)/spares/done
+detail_place: $(BUILD)/detail_place/done
+report: $(BUILD)/report/done
+abstract: $(BUILD)/abstract/done
+
+# synthesis
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call hash_inputs,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FUNC),$(SYNTH_LIBS) $(SYNTH_LEFS) $(DONT_USE) $(KEEP_UNITS) $(BLACKBOX))
+
+$(BUILD)/synth/done: $(BUILD)/synth/inputs.sha256
+	@echo "== $(LEVEL) synth"
+	@start=$$(date +%s); \
+	$(SYNTH) > $(BUILD)/synth/synth.log 2>&1; rc=$$?; \
+	echo "synth $$(( $$(date +%s) - start )) s rc=$$rc" >> $(BUILD)/times.txt; \
+	if [ $$rc -ne 0 ]; then tail -20 $(BUILD)/synth/synth.log; exit $$rc; fi
+	@grep FLOW-040 $(BUILD)/synth/synth.log
+	@touch $@
+
+# layout stages, each from the database of the one before
+STAGE_COMMON = tools/tools.mk flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(if $(PART_VIEWS),$(wildcard $(PART_VIEWS)/*.lef $(PART_VIEWS)/*.lib))
+sourced = $(shell sed -n 's|^source \(flow/[a-z_]*\.tcl\).*|\1|p' $(FLOW_DIR)/$(1).tcl)
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/done $(if $(PART_VIEWS),$(PART_VIEWS)/done) FORCE
+	$(call hash_inputs,$(STAGE_COMMON) $(FLOW_DIR)/floorplan.tcl $(call sourced,floorplan) $(BUILD)/synth/$(LEVEL).v $(if $(PART_VIEWS),$(wildcard $(PART_VIEWS)/*)),$(FLOW_LEFS))
+$(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha256
+	$(call run_stage,floorplan,$(FLOW_DIR)/floorplan.tcl,$(BUILD)/synth/$(LEVEL).v,floorplan)
+	@touch $@
+
+define layout_stage
+$(BUILD)/$(1)/inputs.sha256: $(BUILD)/$(2)/done FORCE
+	$$(call hash_inputs,$(STAGE_COMMON) $(FLOW_DIR)/$(1).tcl $$(call sourced,$(1)) $(BUILD)/$(2)/$(LEVEL).odb,)
+$(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
+	$$(call run_stage,$(1),$(FLOW_DIR)/$(1).tcl,$(BUILD)/$(2)/$(LEVEL).odb,$(1))
+	@touch $$@
+endef
+
+$(eval $(call layout_stage,scan_swap,floorplan))
+$(eval $(call layout_stage,pdn,scan_swap))
+$(eval $(call layout_stage,place,pdn))
+$(eval $(call layout_stage,scan_stitch,place))
+$(eval $(call layout_stage,spares,scan_stitch))
+$(eval $(call layout_stage,detail_place,spares))
+
+# placed timing in both modes, cell counts, chains and a picture
+ifeq ($(LEVEL),xsm_top)
+PICTURE_ZOOM ?= 600 120 920 260
+export REPORT_UNITS ?= g_feed u_reset u_control_decoder u_top_registers u_config_bus u_record_merge u_context_builder
+else
+export REPORT_UNITS ?= u_framer u_fft u_product u_accumulator u_cfar u_record_buffer u_registers
+endif
+$(BUILD)/report/inputs.sha256: $(BUILD)/detail_place/done FORCE
+	$(call hash_inputs,$(STAGE_COMMON) flow/report.tcl flow/picture.tcl $(BUILD)/detail_place/$(LEVEL).odb,$(REPORT_UNITS))
+$(BUILD)/report/done: $(BUILD)/report/inputs.sha256
+	$(call run_stage,report,flow/report.tcl,$(BUILD)/detail_place/$(LEVEL).odb,func)
+	$(call run_stage,report,flow/report.tcl,$(BUILD)/detail_place/$(LEVEL).odb,shift)
+	@PICTURE_DEF=$(BUILD)/detail_place/$(LEVEL).def PICTURE_PNG=$(BUILD)/report/$(LEVEL).placed.png PICTURE_ZOOM="$(PICTURE_ZOOM)" \
+	  $(VIEW) flow/picture.tcl > $(BUILD)/report/picture.log 2>&1
+	@cat $(BUILD)/report/func.wns.rpt $(BUILD)/report/func.units.rpt
+	@touch $@
+
+# the partition's placed views for the top
+$(eval $(call layout_stage,abstract,detail_place))
+
+# the top starts from the partition's views, made first in a make of their own
+ifeq ($(LEVEL),xsm_top)
+$(PART_VIEWS)/done: FORCE
+	@$(MAKE) --no-print-directory abstract LEVEL=xsm_part
+endif
+
+# run a script of one's own on a saved stage: make script SCRIPT=x.tcl FROM=detail_place
+FROM ?= detail_place
+script:
+	@STAGE=$(FROM) STAGE_IN=$(BUILD)/$(FROM)/$(LEVEL).odb STAGE_OUT=$(BUILD)/$(FROM) REPORT_MODE=func \
+	  $(PNR) $(SCRIPT)
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(STAGES)) $(BUILD)/times.txt
+
+FORCE:
