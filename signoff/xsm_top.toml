@@ -6,6 +6,13 @@ synth = "build/xsm_top/synth/xsm_top.v"
 def = "build/xsm_top/final/xsm_top.def"
 gds = "build/xsm_top/final/xsm_top.gds"
 
+# scan ports keep their shift budget in the functional mode too, where only the hops between partitions are timed
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/xsm_top.func.sdc"]
