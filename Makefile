@@ -182,3 +182,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES)) $(BUILD)/times.txt
 
 FORCE:
+include test.mk
