@@ -393,3 +393,58 @@ spine's registers sit within about 20 um of the pin edge. Each partition port
 gets 30% of the period (203 ps) as input and output delay, which covers the
 other side's clock-to-output or setup, the short wire, and the skew between
 the two levels' trees.
+
+Power
+-----
+
+Each SRAM and register-file clock pin is gated by its access enable, because
+the macros' Liberty charges 1.345 pJ on every clock edge, about 2 mW for a
+clock pin at 1.475 GHz. The specification's own figures per macro (1.4 mW
+for 256x128, 1.0 for 128x64, 0.9 for 256x64, 0.7 for 64x64 and 0.6 for
+256x32) come on top of the Liberty power, 21.3 mW for the 21 macros of a
+partition.
+
+.. list-table:: Macro clock edges per core cycle in steady operation
+   :header-rows: 1
+
+   * - Macros
+     - Edges per cycle, each
+     - Reason
+   * - overlap history (6)
+     - 0.125
+     - per polarization 256 writes and 512 reads in 2,048 cycles, over three banks
+   * - window (1)
+     - 0.5
+     - one read every other cycle
+   * - FFT delay of 512 (4)
+     - 0.25 read, 0.25 write
+     - one read and one write per sample, spread over four macros
+   * - FFT delay of 256 (2)
+     - 0.5 read, 0.5 write
+     - spread over two macros
+   * - FFT delays of 128 and 64 (2)
+     - 1 read, 1 write
+     -
+   * - polarization A store (2)
+     - 0.25
+     - 256 writes and 256 reads in 2,048 cycles
+   * - accumulator banks (4)
+     - about 0.3
+     - 256 reads and 256 writes, and the scan
+
+The edges add up to about 11 per cycle for a partition, so the gated clocks
+charge about 22 mW, against 57 mW if the 29 macro clock pins ran free.
+
+The first placement of the partition gives 189 mW at TT with a uniform
+activity of 0.2 on every net (runs, ``part_power_estimate.txt``). That
+figure is an estimate and an upper bound for the macros: the timer clocks
+each gated macro on every edge, so it counts 118 mW of macro power, which the
+access rates above bring to roughly 60 mW. With the specification's 21.3 mW
+added, a partition draws about 130 to 210 mW, and the six about 0.8 to
+1.3 W on a die of 0.32 mm². The macros' views are typical only, so every
+macro figure is an estimate. The sign-off run measures power on the
+workload's activity with the layout's parasitics.
+
+The top's grid feeds each rail from bumps on M9 every 35 um. The 3% drop
+allowed per rail is shared as 2.0% at the top and 1.0% in the partition,
+because the drops of the two levels add.
