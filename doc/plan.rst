@@ -448,3 +448,56 @@ workload's activity with the layout's parasitics.
 The top's grid feeds each rail from bumps on M9 every 35 um. The 3% drop
 allowed per rail is shared as 2.0% at the top and 1.0% in the partition,
 because the drops of the two levels add.
+
+Floorplan
+---------
+
+The die is a 2.4:1 rectangle. The six partitions stand in two rows of three,
+``u_part0`` to ``u_part2`` in the south row (R0) and ``u_part3`` to
+``u_part5`` in the north row, mirrored about the horizontal spine (MX), so
+every partition's pin edge faces the spine. The spine holds the tap FIFOs
+under their partitions, the config bus and the record merge. An east strip
+between the east partitions and the die edge holds the control decoder, the
+context builder, the top registers and the control and context pins. The tap
+pins are on the south edge on M7, each feed's pins over its column, and the
+scan pins at the west end of the spine.
+
+.. list-table:: Sizes measured at the first placement (runs, rows 5 and 10)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Partition core
+     - 268.27 x 170.64 um, 45,778 um², utilization 62.8%
+   * - Partition outline
+     - 272.59 x 174.96 um
+   * - Spine
+     - 10.8 um
+   * - Channels between partitions
+     - 11.664 um
+   * - East strip
+     - 30.7 um
+   * - Die
+     - 876.10 x 365.04 um (2.400:1)
+
+The partition core follows from its area at 63% utilization: 14,138 um² of
+macros and about 14,700 um² of cells and taps. The spine and channels are the
+largest multiples of the partitions' row and track grid below 12 um, because
+the partitions must sit on that grid.
+
+Inside a partition the data flows from the north pin edge down through the
+framer on the west side, the FFT in the middle and the product, accumulator
+and CFAR on the east side, and the records return to the pin edge. The
+macros stand upright (R0 or MY) in columns along the south and side edges,
+found by master and by unit in the floorplan script. Each column's pin edge
+(every fakeram pin is on one edge, on M4) faces a logic channel sized for the
+read registers, adders and hold buffers of its pin row, at about 1 um² of
+logic per pin-row bit. The overlap history stands in two columns of three on
+the west side, the FFT delay lines in facing pairs in the middle, and the
+polarization A store and the four accumulator banks in facing pairs on the
+east side.
+
+The partition's grid has M1 and M2 rails and M5 and M6 straps, with M5 over
+the SRAMs' M4 supply pins, and supply pins on M6 only. Partition signals use
+M1 to M6. The top's signals use M1 to M7, with M7 straps joining the
+partitions' M6 pins and the spine, and an M8 and M9 mesh fed from bumps.
