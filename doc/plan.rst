@@ -462,7 +462,7 @@ context builder, the top registers and the control and context pins. The tap
 pins are on the south edge on M7, each feed's pins over its column, and the
 scan pins at the west end of the spine.
 
-.. list-table:: Sizes measured at the first placement (runs, rows 5 and 10)
+.. list-table:: Sizes measured at placement (runs 8 and 10 of the run table)
    :header-rows: 1
 
    * - Item
