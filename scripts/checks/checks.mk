@@ -1,0 +1,89 @@
+# the project's own layout checks, for the targets that sign-off does not measure
+.PHONY: own-checks floorplan-check checks-selftest
+
+CHECK_PYTHON     ?= python3 -B
+CHECK_TIMER      ?= $(VIEW_TOOL) -no_init -no_splash -threads 2 -exit
+CHECK_LEVELS     := xsm_part xsm_top
+CHECK_STAGE      ?= final
+CHECK_PART_VIEWS ?= build/xsm_part/abstract
+CHECK_OUT        := build/checks
+CHECK_CASES      := tests/cases/checks
+
+check_def  = build/$(1)/$(2)/$(1).def
+check_lefs = $(TECH_LEF) $(CELL_LEFS) $(REPAIR_LEFS) $(MACRO_LEFS) $(if $(filter xsm_top,$(1)),$(CHECK_PART_VIEWS)/xsm_part.lef)
+check_libs = $(SYNTH_CELL_LIBS) $(REPAIR_CELL_LIBS) $(MACRO_LIBS) \
+             $(if $(filter xsm_top,$(1)),$(firstword $(wildcard $(CHECK_PART_VIEWS)/xsm_part_SS.lib $(CHECK_PART_VIEWS)/xsm_part.lib)))
+check_flow = $(wildcard flow/$(if $(filter xsm_top,$(1)),top,part)/*.tcl) $(wildcard flow/*.tcl)
+
+# level, DEF
+floorplan_check = $(CHECK_PYTHON) scripts/checks/floorplan.py --def $(2) --lef $(call check_lefs,$(1)) \
+  --flow $(call check_flow,$(1)) --limits signoff/$(1).limits.toml
+
+# The timer runs in a session of its own and writes its result lines to a report. A run that
+# stops without a result line, or with an error but no FAIL line, fails here.
+clock_tree_check = rm -f $(CHECK_OUT)/$(1).clock_tree.rpt; \
+  CHECK_LEVEL=$(1) CHECK_DEF=$(call check_def,$(1),cts) CHECK_SDC=flow/constraints/$(1).func.sdc \
+  CHECK_CONSTRAINTS=flow/constraints CHECK_REPORT=$(CHECK_OUT)/$(1).clock_tree.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+  CHECK_LEFS="$(call check_lefs,$(1))" CHECK_LIBS="$(call check_libs,$(1))" \
+  $(CHECK_TIMER) scripts/checks/clock_tree.tcl > $(CHECK_OUT)/$(1).clock_tree.log 2>&1; rc=$$?; \
+  cat $(CHECK_OUT)/$(1).clock_tree.rpt 2>/dev/null; \
+  if [ $$rc -ne 0 ]; then status=1; fi; \
+  if ! grep -qs " PASS$$\| FAIL$$" $(CHECK_OUT)/$(1).clock_tree.rpt || \
+     { [ $$rc -ne 0 ] && ! grep -qs " FAIL$$" $(CHECK_OUT)/$(1).clock_tree.rpt; }; then \
+    status=1; echo "$(1) clock tree: the timer stopped, see $(CHECK_OUT)/$(1).clock_tree.log FAIL"; fi;
+
+# every own check of one level on one stage's database (final by default), and its clock tree
+own_checks = echo "== $(call check_def,$(1),$(CHECK_STAGE))"; \
+  $(call floorplan_check,$(1),$(call check_def,$(1),$(CHECK_STAGE))) || status=1; \
+  $(CHECK_PYTHON) scripts/checks/threshold.py --def $(call check_def,$(1),$(CHECK_STAGE)) --lef $(call check_lefs,$(1)) || status=1; \
+  $(CHECK_PYTHON) scripts/checks/spares.py --def $(call check_def,$(1),$(CHECK_STAGE)) --lef $(call check_lefs,$(1)) || status=1; \
+  $(if $(filter xsm_top,$(1)),$(CHECK_PYTHON) scripts/checks/outline.py --def $(call check_def,$(1),$(CHECK_STAGE)) \
+    --lef $(call check_lefs,$(1)) --partition-def $(call check_def,xsm_part,$(CHECK_STAGE)) || status=1;) \
+  echo "== $(call check_def,$(1),cts)"; \
+  $(call clock_tree_check,$(1))
+
+# placed databases of both levels, and the routed ones where they exist
+floorplan-check:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach def,$(call check_def,$(level),detail_place) $(wildcard $(call check_def,$(level),final)),echo "== $(def)"; $(call floorplan_check,$(level),$(def)) || status=1;)) \
+	exit $$status
+
+own-checks:
+	@mkdir -p $(CHECK_OUT)
+	@status=0; $(foreach level,$(CHECK_LEVELS),$(call own_checks,$(level))) exit $$status
+
+# Each check must fail on its bad input, for the faults planted there.
+CHECK_CASE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(REPAIR_LEFS) $(CHECK_CASES)/blocks.lef
+checks-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest
+	@echo "== floorplan.py, partition"
+	@$(CHECK_PYTHON) scripts/checks/expect.py --fail utilization --fail keep-outs --fail "pin sides, signal pins" \
+	  --fail "macro orientation" --fail "scan chains" --fail "scan chain paths" --fail "scan chain clocks" \
+	  --fail "scan chain ends" --fail "routing layers, supply pins" --fail "routing layers, flow" -- \
+	  $(CHECK_PYTHON) scripts/checks/floorplan.py --def $(CHECK_CASES)/bad_part.def --lef $(CHECK_CASE_LEFS) \
+	  --flow $(CHECK_CASES)/bad_flow.tcl --limits signoff/xsm_part.limits.toml
+	@echo "== floorplan.py, top"
+	@$(CHECK_PYTHON) scripts/checks/expect.py --fail keep-outs --fail "pin sides, tap_*" \
+	  --fail "pin sides, control_* and context_*" --fail "pin sides, scan_*" --fail "partition orientation" \
+	  --fail "scan chains" --fail "scan chain order" -- \
+	  $(CHECK_PYTHON) scripts/checks/floorplan.py --def $(CHECK_CASES)/bad_top.def --lef $(CHECK_CASE_LEFS) \
+	  --flow $(CHECK_CASES)/bad_flow.tcl --limits signoff/xsm_top.limits.toml
+	@echo "== outline.py"
+	@$(CHECK_PYTHON) scripts/checks/expect.py --fail "partition outline" --fail "channel widths" --fail "spine height" \
+	  --fail "die ratio" -- \
+	  $(CHECK_PYTHON) scripts/checks/outline.py --def $(CHECK_CASES)/bad_top.def --lef $(CHECK_CASE_LEFS) \
+	  --partition-def $(CHECK_CASES)/bad_part.def
+	@echo "== threshold.py"
+	@$(CHECK_PYTHON) scripts/checks/expect.py --fail "SLVT share" -- \
+	  $(CHECK_PYTHON) scripts/checks/threshold.py --def $(CHECK_CASES)/bad_part.def --lef $(CHECK_CASE_LEFS)
+	@echo "== spares.py"
+	@$(CHECK_PYTHON) scripts/checks/expect.py --fail "spare area" --fail "spare reach" --fail "spare flop clocks" \
+	  --fail "spare flop chains" -- \
+	  $(CHECK_PYTHON) scripts/checks/spares.py --def $(CHECK_CASES)/bad_part.def --lef $(CHECK_CASE_LEFS)
+	@echo "== clock_tree.tcl"
+	@$(CHECK_PYTHON) scripts/checks/expect.py --fail "flop-to-SRAM skew" -- \
+	  env CHECK_LEVEL=xsm_part CHECK_DEF=$(CHECK_CASES)/bad_clock.def CHECK_SDC=$(CHECK_CASES)/bad_clock.sdc \
+	  CHECK_CONSTRAINTS=$(CHECK_CASES) CHECK_REPORT=$(CHECK_OUT)/selftest/clock_tree.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram7_256x32.lef" \
+	  CHECK_LIBS="$(SYNTH_CELL_LIBS) $(LIB_DIR)/fakeram7_256x32.lib" \
+	  $(CHECK_TIMER) scripts/checks/clock_tree.tcl
