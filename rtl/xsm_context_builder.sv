@@ -1,6 +1,7 @@
 module xsm_context_builder (
   input  logic        core_clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // merged scans: last in bit 67, partition in bits 66:64
   input  logic        record_valid,
@@ -40,7 +41,10 @@ module xsm_context_builder (
   logic [8:0]  size;
   logic        empty_scan;
   logic [3:0]  packet_count [6];
+  logic [3:0]  partition_count;
 
+  logic        from_ack;
+  logic        from_records;
   logic        ready;
   logic        push;
   logic [63:0] push_data;
@@ -50,35 +54,42 @@ module xsm_context_builder (
   // context header beats, from the scan's first two beats
   always_comb
     case (header_beat)
-      2'd0:    header_data = {4'd4, 4'd0, 2'd0, 2'd1, packet_count[partition], 7'd0, size, 29'd0, partition};
+      2'd0:    header_data = {4'd4, 4'd0, 2'd0, 2'd1, partition_count, 7'd0, size, 29'd0, partition};
       2'd1:    header_data = {16'd0, timestamp};
       2'd2:    header_data = {32'h0008_0000, 26'd0, dropped};
       default: header_data = {summary, 45'd0};
     endcase
 
+  // the data source is chosen by flags of its own, to spare the state decode
+  // a fanout of 64
+  always_comb begin
+    if (from_ack) begin
+      push_data = ack_data;
+      push_last = ack_last;
+    end else if (from_records) begin
+      push_data = record_word[63:0];
+      push_last = record_word[67];
+    end else begin
+      push_data = header_data;
+      push_last = empty_scan && header_beat == 2'd3;
+    end
+  end
+
   always_comb begin
     push       = 1'b0;
-    push_data  = header_data;
-    push_last  = empty_scan;
     ack_pop    = 1'b0;
     record_pop = 1'b0;
     case (state)
       ACK: begin
-        push      = ready && ack_valid;
-        push_data = ack_data;
-        push_last = ack_last;
-        ack_pop   = push;
+        push    = ready && ack_valid;
+        ack_pop = push;
       end
       STAMP, SUMMARY:
         record_pop = record_valid;
-      HEADER: begin
-        push      = ready;
-        push_last = empty_scan && header_beat == 2'd3;
-      end
+      HEADER:
+        push = ready;
       RECORDS: begin
         push       = ready && record_valid;
-        push_data  = record_word[63:0];
-        push_last  = record_word[67];
         record_pop = push;
       end
       default: ;
@@ -90,6 +101,8 @@ module xsm_context_builder (
     if (!reset_n) begin
       state         <= IDLE;
       ack_sent_last <= 1'b0;
+      from_ack      <= 1'b0;
+      from_records  <= 1'b0;
       header_beat   <= '0;
       for (int k = 0; k < 6; k++)
         packet_count[k] <= '0;
@@ -99,13 +112,16 @@ module xsm_context_builder (
           if (ack_valid && (!record_valid || !ack_sent_last)) begin
             state         <= ACK;
             ack_sent_last <= 1'b1;
+            from_ack      <= 1'b1;
           end else if (record_valid) begin
             state         <= STAMP;
             ack_sent_last <= 1'b0;
           end
         ACK:
-          if (push && ack_last)
-            state <= IDLE;
+          if (push && ack_last) begin
+            state    <= IDLE;
+            from_ack <= 1'b0;
+          end
         STAMP:
           if (record_valid)
             state <= SUMMARY;
@@ -118,13 +134,19 @@ module xsm_context_builder (
           if (ready) begin
             header_beat <= header_beat + 2'd1;
             if (header_beat == 2'd0)
-              packet_count[partition] <= packet_count[partition] + 4'd1;
-            if (header_beat == 2'd3)
-              state <= empty_scan ? IDLE : RECORDS;
+              for (int k = 0; k < 6; k++)
+                if (partition == 3'(k))
+                  packet_count[k] <= partition_count + 4'd1;
+            if (header_beat == 2'd3) begin
+              state        <= empty_scan ? IDLE : RECORDS;
+              from_records <= !empty_scan;
+            end
           end
         RECORDS:
-          if (push && record_word[67])
-            state <= IDLE;
+          if (push && record_word[67]) begin
+            state        <= IDLE;
+            from_records <= 1'b0;
+          end
         default:
           state <= IDLE;
       endcase
@@ -135,6 +157,9 @@ module xsm_context_builder (
     if (state == STAMP && record_valid) begin
       partition <= record_word[66:64];
       timestamp <= record_word[47:0];
+      for (int k = 0; k < 6; k++)
+        if (record_word[66:64] == 3'(k))
+          partition_count <= packet_count[k];
     end
     if (state == SUMMARY && record_valid) begin
       summary    <= record_word[63:45];
@@ -147,6 +172,7 @@ module xsm_context_builder (
   xsm_context_egress u_egress (
     .core_clk       (core_clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .push           (push),
     .push_data      (push_data),
     .push_last      (push_last),

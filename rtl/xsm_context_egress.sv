@@ -1,6 +1,7 @@
 module xsm_context_egress (
   input  logic        core_clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // beats from the builder, taken whenever ready
   input  logic        push,
@@ -16,34 +17,44 @@ module xsm_context_egress (
   input  logic        context_tready
 );
 
-  // context_tready reaches only the load enable of the output register and the
-  // skid flag, which leaves the port's short input budget to the fanout
+  // context_tready reaches only the enable of the output register's clock gate
+  // and the skid flag, because its input budget leaves no time for a fanout
+  // to the 75 output flops. The port flops drive the ports alone, copies of
+  // them feed the logic.
   logic        load;
+  logic        output_clock;
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        skid_last;
+  logic        next_valid;
+  logic        valid_copy;
 
-  assign load  = context_tready | ~context_tvalid;
-  assign ready = ~skid_valid;
+  assign load       = context_tready | ~valid_copy;
+  assign ready      = ~skid_valid;
+  assign next_valid = reset_n & (skid_valid | push);
+
+  xsm_clock_gate u_output_gate (
+    .clock       (core_clk),
+    .enable      (load | ~reset_n),
+    .scan_en     (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    context_tvalid <= next_valid;
+    valid_copy     <= next_valid;
+    context_tkeep  <= {8{next_valid}};
+    context_tlast  <= reset_n & (skid_valid ? skid_last : push_last);
+    context_tdata  <= skid_valid ? skid_data : push_data;
+  end
 
   always_ff @(posedge core_clk)
-    if (!reset_n) begin
-      context_tvalid <= 1'b0;
-      context_tkeep  <= '0;
-      context_tlast  <= 1'b0;
-      skid_valid     <= 1'b0;
-    end else if (load) begin
-      context_tvalid <= skid_valid | push;
-      context_tkeep  <= {8{skid_valid | push}};
-      context_tlast  <= skid_valid ? skid_last : push_last;
-      skid_valid     <= 1'b0;
-    end else if (push) begin
+    if (!reset_n)
+      skid_valid <= 1'b0;
+    else if (load)
+      skid_valid <= 1'b0;
+    else if (push)
       skid_valid <= 1'b1;
-    end
-
-  always_ff @(posedge core_clk)
-    if (load)
-      context_tdata <= skid_valid ? skid_data : push_data;
 
   always_ff @(posedge core_clk)
     if (!skid_valid) begin

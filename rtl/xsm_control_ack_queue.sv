@@ -55,21 +55,36 @@ module xsm_control_ack_queue (
         last_flag[i] <= 1'b0;
   end
 
+  // the head register takes the next committed beat, so the context builder
+  // never reads through the 32-entry multiplexer
+  logic fetch;
+
+  assign fetch = commit_pointer != read_pointer && (!beat_valid || beat_pop);
+
   always_ff @(posedge core_clk)
     if (!reset_n) begin
       commit_pointer <= '0;
       read_pointer   <= '0;
+      beat_valid     <= 1'b0;
     end else begin
       if (commit)
         commit_pointer <= commit_pointer + 6'(commit_size);
-      if (beat_pop)
+      if (fetch)
         read_pointer <= read_pointer + 6'd1;
+      if (fetch)
+        beat_valid <= 1'b1;
+      else if (beat_pop)
+        beat_valid <= 1'b0;
     end
 
-  assign base       = commit_pointer[4:0];
-  assign used       = commit_pointer - read_pointer;
-  assign beat_valid = commit_pointer != read_pointer;
-  assign beat_data  = entry[read_pointer[4:0]];
-  assign beat_last  = last_flag[read_pointer[4:0]];
+  always_ff @(posedge core_clk)
+    if (fetch) begin
+      beat_data <= entry[read_pointer[4:0]];
+      beat_last <= last_flag[read_pointer[4:0]];
+    end
+
+  // a fetched beat leaves its entry free
+  assign base = commit_pointer[4:0];
+  assign used = commit_pointer - read_pointer;
 
 endmodule

@@ -54,8 +54,10 @@ module xsm_control_decoder (
   logic        ingress_last;
   logic [63:0] ingress_data;
   logic        take;
+  logic        ready_copy;
 
-  assign take = control_tvalid & control_tready;
+  // the port flop drives the port alone, a copy of it qualifies the handshake
+  assign take = control_tvalid & ready_copy;
 
   always_ff @(posedge core_clk) begin
     ingress_data <= control_tdata;
@@ -98,9 +100,13 @@ module xsm_control_decoder (
   assign beat_valid        = buffer_count != 3'd0;
   assign {beat_last, beat} = buffer[buffer_read_pointer];
 
-  // ready: room in the buffer, and 16 free acknowledgement beats before a first beat
+  // ready needs room in the buffer, and before a first beat 16 free
+  // acknowledgement beats. A first beat reserves 16, counted in open_packets
+  // one cycle later.
   logic [5:0] ack_used;
   logic [1:0] open_packets;
+  logic [1:0] open_now;
+  logic       reserved;
   logic       expect_first;
   logic       reserve;
   logic       first_next;
@@ -110,19 +116,24 @@ module xsm_control_decoder (
 
   assign reserve     = take & expect_first;
   assign first_next  = take ? control_tlast : expect_first;
-  assign ack_room    = reserve ? (ack_used == 6'd0 && open_packets == 2'd0)
-                               : (7'(ack_used) + {1'b0, open_packets, 4'd0} <= 7'd16);
+  assign open_now    = open_packets + 2'(reserved);
+  assign ack_room    = reserve ? (ack_used == 6'd0 && open_now == 2'd0)
+                               : (7'(ack_used) + {1'b0, open_now, 4'd0} <= 7'd16);
   assign buffer_room = buffer_count + 3'(ingress_valid) + 3'(take) <= 3'(BUFFER_DEPTH - 1);
 
   always_ff @(posedge core_clk)
     if (!reset_n) begin
       control_tready <= 1'b0;
+      ready_copy     <= 1'b0;
       expect_first   <= 1'b1;
+      reserved       <= 1'b0;
       open_packets   <= '0;
     end else begin
       control_tready <= buffer_room & (~first_next | ack_room);
+      ready_copy     <= buffer_room & (~first_next | ack_room);
       expect_first   <= first_next;
-      open_packets   <= open_packets + 2'(reserve) - 2'(packet_done);
+      reserved       <= reserve;
+      open_packets   <= open_now - 2'(packet_done);
     end
 
   // packet state

@@ -14,6 +14,9 @@ module xsm_record_arbiter (
   logic [2:0] last_granted;
   logic       found;
   logic [2:0] choice;
+  logic [7:0] waiting;
+
+  assign waiting = {2'b00, pending};
 
   // round robin, starting after the last partition granted
   always_comb begin
@@ -22,7 +25,7 @@ module xsm_record_arbiter (
     for (int step = 1; step <= 6; step++) begin
       logic [2:0] candidate;
       candidate = 3'((int'(last_granted) + step) % 6);
-      if (!found && pending[candidate]) begin
+      if (!found && waiting[candidate]) begin
         found  = 1'b1;
         choice = candidate;
       end

@@ -13,19 +13,19 @@ module xsm_record_receiver #(
 );
 
   localparam int DEPTH = xsm_pkg::RECORD_CREDITS;
-  localparam int POINTER = $clog2(DEPTH);
 
+  // one-hot pointers, so the head multiplexer selects straight from flops
   logic [WIDTH-1:0] entry [DEPTH];
   logic [DEPTH-1:0] entry_clock;
-  logic [POINTER-1:0] write_pointer;
-  logic [POINTER-1:0] read_pointer;
-  logic [POINTER:0]   count;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [DEPTH:0]   valid_count;
 
   // the sender holds DEPTH credits, so a push always finds a free entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     xsm_clock_gate u_gate (
       .clock       (core_clk),
-      .enable      (push && write_pointer == POINTER'(i)),
+      .enable      (push & write_select[i]),
       .scan_en     (scan_en),
       .gated_clock (entry_clock[i])
     );
@@ -40,20 +40,25 @@ module xsm_record_receiver #(
 
   always_ff @(posedge core_clk)
     if (!reset_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-      credit        <= 1'b0;
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      valid_count  <= '0;
+      credit       <= 1'b0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       if (pop)
-        read_pointer <= read_pointer + 1'b1;
-      count  <= count + (POINTER+1)'(push) - (POINTER+1)'(pop);
-      credit <= pop;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      valid_count <= valid_count + (DEPTH+1)'(push) - (DEPTH+1)'(pop);
+      credit      <= pop;
     end
 
-  assign head_valid = count != '0;
-  assign head_data  = entry[read_pointer];
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++)
+      head_data = head_data | (entry[i] & {WIDTH{read_select[i]}});
+  end
+
+  assign head_valid = valid_count != '0;
 
 endmodule

@@ -51,33 +51,34 @@ module xsm_record_stage #(
 
   // receivers
   logic        south_head_valid;
-  logic [64:0] south_head;
+  logic [65:0] south_head;
   logic        north_head_valid;
-  logic [64:0] north_head;
+  logic [65:0] north_head;
   logic        chain_head_valid;
   logic [67:0] chain_head;
   logic        south_pop;
   logic        north_pop;
   logic        chain_pop;
 
-  xsm_record_receiver #(.WIDTH(65)) u_south (
+  // bit 65 of a stored beat: the N field is 0, read only on a scan's summary beat
+  xsm_record_receiver #(.WIDTH(66)) u_south (
     .core_clk   (core_clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
     .push       (south_record_valid),
-    .push_data  (south_record_data),
+    .push_data  ({south_record_data[50:45] == 6'd0, south_record_data}),
     .pop        (south_pop),
     .head_valid (south_head_valid),
     .head_data  (south_head),
     .credit     (south_record_ready)
   );
 
-  xsm_record_receiver #(.WIDTH(65)) u_north (
+  xsm_record_receiver #(.WIDTH(66)) u_north (
     .core_clk   (core_clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
     .push       (north_record_valid),
-    .push_data  (north_record_data),
+    .push_data  ({north_record_data[50:45] == 6'd0, north_record_data}),
     .pop        (north_pop),
     .head_valid (north_head_valid),
     .head_data  (north_head),
@@ -105,12 +106,12 @@ module xsm_record_stage #(
   // source of the granted scan
   source_t     source;
   phase_t      phase;
-  logic [7:0]  body_left;
+  logic [5:0]  records_left;
+  logic [1:0]  record_beat;
   logic [2:0]  credits;
   logic        local_valid;
-  logic [64:0] local_head;
+  logic [65:0] local_head;
   logic [2:0]  local_partition;
-  logic [7:0]  record_beats;
   logic        local_last;
   logic        send;
   logic [2:0]  grant_column;
@@ -118,13 +119,13 @@ module xsm_record_stage #(
   assign local_valid     = source == SOUTH ? south_head_valid : source == NORTH ? north_head_valid : 1'b0;
   assign local_head      = source == NORTH ? north_head : south_head;
   assign local_partition = source == NORTH ? 3'(COLUMN + 3) : 3'(COLUMN);
-  assign record_beats    = 8'(local_head[50:45]) + {1'b0, local_head[50:45], 1'b0};
 
+  // the scan ends with its summary beat when N is 0, else with the third beat of its last record
   always_comb
     case (phase)
       STAMP:   local_last = 1'b0;
-      SUMMARY: local_last = record_beats == 8'd0;
-      default: local_last = body_left == 8'd1;
+      SUMMARY: local_last = local_head[65];
+      default: local_last = records_left == 6'd1 && record_beat == 2'd2;
     endcase
 
   assign send      = credits != 3'd0 && (source == CHAIN ? chain_head_valid : local_valid);
@@ -160,8 +161,14 @@ module xsm_record_stage #(
     end
 
   always_ff @(posedge core_clk)
-    if (send && source != CHAIN && phase != STAMP)
-      body_left <= phase == SUMMARY ? record_beats : body_left - 8'd1;
+    if (send && source != CHAIN && phase == SUMMARY) begin
+      records_left <= local_head[50:45];
+      record_beat  <= '0;
+    end else if (send && source != CHAIN && phase == BODY) begin
+      record_beat <= record_beat == 2'd2 ? 2'd0 : record_beat + 2'd1;
+      if (record_beat == 2'd2)
+        records_left <= records_left - 6'd1;
+    end
 
   // registered hop to the east
   always_ff @(posedge core_clk)

@@ -1,7 +1,5 @@
 `timescale 1ps/1ps
 
-// tap FIFO of feed 0 with the reset block: release timing, restart marks,
-// resets of each domain in each cycle of a transfer, and losses
 module tap_fifo_tb;
 
   localparam longint CORE_PERIOD   = 678;

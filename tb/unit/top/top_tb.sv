@@ -1,8 +1,5 @@
 `timescale 1ps/1ps
 
-// xsm_top with six stand-in partitions: control decoder, config bus, top
-// registers, record merge and context builder, checked against the bench's
-// own model of acknowledgements, register contents and context packets
 module top_tb;
 
   import top_bench_pkg::*;
@@ -85,7 +82,7 @@ module top_tb;
   always @(posedge core_clk)
     core_cycle++;
 
-  // ---------------------------------------------------------------- taps
+  // taps
   longint tap_number [6];
   bit     taps_on;
 
@@ -123,7 +120,7 @@ module top_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------- control driver
+  // control driver
   int gap_percent = 10;
 
   task automatic send_packet(input logic [63:0] beats [$]);
@@ -149,7 +146,7 @@ module top_tb;
     control_tlast  = 1'b0;
   endtask
 
-  // ---------------------------------------------------------------- model
+  // model
   // queue methods on an element of an array of queues misbehave inside
   // functions and tasks in this simulator, so those queues are reassigned whole
   class Expected;
@@ -298,7 +295,7 @@ module top_tb;
       return choice == 18 ? 6 : 200;
   endfunction
 
-  // ---------------------------------------------------------------- context monitor
+  // context monitor
   typedef struct {
     int     partition;
     longint time_ps;
@@ -314,6 +311,7 @@ module top_tb;
   started_t    record_starts [$];
   bit          previous_was_ack;
   bit          held_valid;
+  bit          in_ack_packet;
   logic [64:0] held_beat;
   longint      beats_delivered;
 
@@ -326,6 +324,10 @@ module top_tb;
       held_valid = context_tvalid && !context_tready;
       held_beat  = {context_tlast, context_tdata};
 
+      // an acknowledgement is committed whole before it leaves, so it has no gaps
+      if (in_ack_packet && !context_tvalid)
+        fail("gap inside an acknowledgement packet");
+
       if (context_tvalid && context_tready) begin
         beats_delivered++;
         packet.push_back(context_tdata);
@@ -335,6 +337,7 @@ module top_tb;
           check_packet();
           packet.delete();
         end
+        in_ack_packet = !context_tlast && packet.size() != 0 && packet[0][63:60] == 4'd6;
       end
     end
   end
@@ -452,7 +455,7 @@ module top_tb;
         both_waiting++;
     end
 
-  // ---------------------------------------------------------------- config bus and registers
+  // config bus and registers
   function automatic void check_accesses();
     for (int k = 0; k < 6; k++) begin
       if (access_log[k].size() != expected_access[k].size())
@@ -484,7 +487,7 @@ module top_tb;
       status_collisions++;
   end
 
-  // ---------------------------------------------------------------- scan chains
+  // scan chains
   function automatic logic [7:0] part_scan(input int k, input logic [7:0] value);
     return {value[6:0], value[7]} ^ 8'(8'h11 * (k + 1));
   endfunction
@@ -508,7 +511,7 @@ module top_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- reset and release
+  // reset and release
   int first_transfer_edge;
   int release_edges;
   bit counting_release;
@@ -542,14 +545,14 @@ module top_tb;
     sample_rst_n = 1'b1;
   endtask
 
-  // ---------------------------------------------------------------- context_tready
+  // context_tready
   int ready_percent = 100;
   bit hold_ready_low;
 
   always @(negedge core_clk)
     context_tready = !hold_ready_low && ($urandom % 100 < ready_percent);
 
-  // ---------------------------------------------------------------- tests
+  // tests
   task automatic wait_drained(input longint limit_cycles);
     longint start;
     start = core_cycle;
@@ -632,6 +635,35 @@ module top_tb;
     for (int a = 0; a < 15; a++)
       beats.push_back(operation(0, a % 3, 0));
     control_packet(beats);
+
+    // with the egress holding a refused acknowledgement, a packet of 14 reads,
+    // a one-beat packet during its last read, and at once another packet of 14
+    // reads: the last one must wait until 32 beats are free
+    wait_drained(20000);
+    hold_ready_low = 1;
+    gap_percent    = 0;
+    control_packet({header(1)});
+    repeat (50) @(negedge core_clk);
+    fork
+      begin
+        for (int n = 0; n < 2; n++) begin
+          beats = {header(2 + n), second_beat(0)};
+          for (int a = 0; a < 14; a++)
+            beats.push_back(operation(0, a, 0));
+          control_packet(beats);
+          if (n == 0) begin
+            while (dut.u_control_decoder.buffer_count != 0 || dut.u_control_decoder.state != 3)
+              @(negedge core_clk);
+            control_packet({header(3)});
+          end
+        end
+      end
+      begin
+        repeat (600) @(negedge core_clk);
+        hold_ready_low = 0;
+      end
+    join
+    gap_percent = 10;
 
     // back-to-back packets while context_tready is held low
     wait_drained(20000);
