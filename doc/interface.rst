@@ -193,6 +193,9 @@ Timing of the release, with each reset changed away from a clock edge:
   used nor counted as lost.
 * The first sample accepted after any reset is sample number 0 of its feed
   (see "Timestamp").
+* When a reset falls, samples presented up to the third ``sample_clk`` edge
+  after it may still be delivered or may be flushed. The restart mark after
+  the reset makes either outcome safe.
 
 Loss and restart
 ~~~~~~~~~~~~~~~~
@@ -251,7 +254,8 @@ A control packet is a sequence of 64-bit beats ending with ``control_tlast``.
      - Write data. Not checked for a read
 
 A packet may hold any number of operations, including none. Operations are
-carried out in order, one at a time. A packet of one beat, or one whose type
+carried out in order, one at a time. Accesses to the top's own registers
+(stream ID 128) make no transfer on the config bus. A packet of one beat, or one whose type
 is not 6, or whose stream ID is not 0 to 5, 128 or 255, is refused: none of
 its operations is carried out.
 
@@ -314,8 +318,10 @@ refused.
      - Read data
 
 There is one answer beat for each read operation, in the order of the reads.
-A refused packet's acknowledgement has no answer beats. A packet may hold up
-to 14 reads. Reads beyond the 14th are refused: they are not carried out, get
+A refused packet's acknowledgement has no answer beats, and that of a
+one-beat packet carries 0 as its CAM and message ID. A refused read of a
+broadcast packet still has its answer beat, counted in the size and toward
+the limit of reads. A packet may hold up to 14 reads. Reads beyond the 14th are refused: they are not carried out, get
 no answer beat, and set bit 58.
 
 The decoder holds up to 32 beats of acknowledgements and takes the first beat
@@ -406,10 +412,14 @@ Egress order
 
 The context port carries two sources, the record merge and the
 acknowledgements. They are arbitrated only between packets. When both have a
-packet waiting, the source that did not send the previous packet goes first.
+packet waiting, the source that did not send the previous packet goes first,
+and the acknowledgement goes first when both wait before any packet has been
+sent. Packet counts start at 0 after reset.
 The record merge takes one partition's whole scan at a time and grants the
-partitions in turn, starting after the last partition that was granted, so
-each partition waits for at most five others. Packets of one partition leave
+partitions in turn by partition number, starting after the last partition
+that was granted (partition 0 first after reset), so each partition waits for
+at most five others. A partition waits once the first beat of a scan has
+reached its receiver in the spine. Packets of one partition leave
 in the order of its scans. Acknowledgements leave in the order of their
 control packets.
 

@@ -501,3 +501,33 @@ The partition's grid has M1 and M2 rails and M5 and M6 straps, with M5 over
 the SRAMs' M4 supply pins, and supply pins on M6 only. Partition signals use
 M1 to M6. The top's signals use M1 to M7, with M7 straps joining the
 partitions' M6 pins and the spine, and an M8 and M9 mesh fed from bumps.
+
+Latencies of the top
+--------------------
+
+.. list-table:: Measured in the top's unit benches
+   :header-rows: 1
+
+   * - Path
+     - Column 2 (east)
+     - Column 1
+     - Column 0 (west)
+   * - Config access, decoder register to the partition's ``config_valid``
+     - 1
+     - 2
+     - 3
+   * - Config read, decoder register to the answer at the decoder
+     - 6
+     - 8
+     - 10
+   * - Record beat, partition ``record_valid`` to ``context_tdata``
+     - 4
+     - 6
+     - 8
+
+The core domain's registers take their first value after reset on the fourth
+``core_clk`` edge after ``core_rst_n`` rises: two synchronizer stages and the
+registered fan-out. The partitions' resets come from registers in the spine
+and are released on the same edge. The tap FIFOs' write sides accept the
+sample on the fourth ``sample_clk`` edge after the later reset pin rises, and
+their read sides always leave reset first.
