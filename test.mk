@@ -1,7 +1,7 @@
 # landing checks, in the order CI runs them
-.PHONY: test test-model test-bench
+.PHONY: test test-model test-bench test-flow test-early gate-selftest
 
-test: test-model test-bench
+test: test-model test-bench checks-selftest gate-selftest test-flow floorplan-check test-early
 
 test-model:
 	python3 model/test_model.py
@@ -12,3 +12,19 @@ test-model:
 test-bench:
 	$(SIGNOFF) run signoff/xsm_top.toml --only lock,design,bench,coverage,mutants --out build/ci/xsm_top.function
 	$(SIGNOFF) run signoff/xsm_part.toml --only lock,design,bench --out build/ci/xsm_part.function
+
+# the flow at full size through detailed routing, partition first since the top reads its views
+test-flow:
+	$(MAKE) LEVEL=xsm_part final
+	$(MAKE) LEVEL=xsm_part script SCRIPT=flow/gate.tcl FROM=final
+	python3 scripts/flow_gate.py --level xsm_part --folder build/xsm_part/final
+	$(MAKE) LEVEL=xsm_top final
+	$(MAKE) LEVEL=xsm_top script SCRIPT=flow/gate.tcl FROM=final
+	python3 scripts/flow_gate.py --level xsm_top --folder build/xsm_top/final
+
+gate-selftest:
+	! python3 scripts/flow_gate.py --level bad --folder tests/cases/gate --pending /dev/null
+
+test-early:
+	$(SIGNOFF) run signoff/xsm_part.toml --early build/xsm_part/detail_place/xsm_part.def --out build/ci/xsm_part.early
+	$(SIGNOFF) run signoff/xsm_top.toml --early build/xsm_top/detail_place/xsm_top.def --out build/ci/xsm_top.early
