@@ -71,7 +71,9 @@
       "+test=cfar",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=wander"
+      "+test=wander",
+      "+test=full_scale",
+      "+test=egress"
     ],
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps"

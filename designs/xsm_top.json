@@ -83,7 +83,9 @@
       "+test=cfar",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=wander"
+      "+test=wander",
+      "+test=full_scale",
+      "+test=egress"
     ],
     "timescale": "1ns/1ps"
   },

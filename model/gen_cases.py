@@ -59,6 +59,7 @@ OP_WAIT_DRAIN = 0x0E
 OP_CHECK_BLOCKED = 0x0F
 OP_MEASURE = 0x10
 OP_IDLE = 0x11
+OP_ORDER = 0x12
 
 STALL_NONE = 0
 STALL_RANDOM = 1
@@ -196,6 +197,7 @@ class Case:
         self.tolerant_from = None
         self.packet_counts = [0] * PARTITIONS
         self.extra_cycles = 0
+        self.holds = []
 
     # stimulus
 
@@ -249,8 +251,6 @@ class Case:
                     kind, parameter = kinds[index - 2]
                     if kind == ACK_DROPPED:
                         mask &= ~0xFFFF
-                if index == 1 and single:
-                    mask = 0
                 self.acks.append((index == len(answer) - 1, kind, parameter, mask, beat))
             self.acknowledgements += 1
         return len(beats)
@@ -290,9 +290,11 @@ class Case:
     def at(self, line):
         self.op(OP_WAIT_LINE, line)
 
-    def timed(self, line, stream, operations, **options):
-        """A packet queued at a tap line, whose writes the model places by pair."""
+    def timed(self, line, stream, operations, delay=0, **options):
+        """A packet queued at a tap line (and delay core cycles), whose writes the model places by pair."""
         self.at(line)
+        if delay:
+            self.op(OP_WAIT_CYCLES, delay)
         self.send(stream, operations, **options)
         targets = range(PARTITIONS) if stream == ALL else [stream] if stream < PARTITIONS else []
         position = 0
@@ -355,6 +357,23 @@ class Case:
 
     def stall(self, mode, low=1, high=1):
         self.op(OP_STALL, mode, (low << 16) | high)
+
+    def hold(self, first_line, last_line, during=()):
+        """Stop the context port over [first_line, last_line) and check the egress order of the drain.
+
+        during holds (stream, operations) packets sent once the port is stopped,
+        whose acknowledgements wait with the scans.
+        """
+        self.at(first_line)
+        self.stall(STALL_HOLD)
+        acknowledgements = self.acknowledgements
+        for stream, operations in during:
+            self.send(stream, operations)
+        self.op(OP_WAIT_SENT, 0, 4 * (last_line - first_line))
+        self.at(last_line)
+        entry = self.op(OP_ORDER)
+        self.stall(STALL_NONE)
+        self.holds.append((first_line, last_line, self.acknowledgements - acknowledgements, entry))
 
     # model
 
@@ -485,6 +504,32 @@ class Case:
             segment.packet_bound = self.packet_total()
             self.packet_counts = [0] * PARTITIONS
 
+    def place_hold(self, first_line, last_line, acks, entry):
+        """Count the scans waiting when the port restarts, and keep every other scan clear of the hold."""
+        waiting = [0] * PARTITIONS
+        records = [0] * PARTITIONS
+        for segment in self.segments:
+            for feed in range(PARTITIONS):
+                scans = segment.timelines[feed][2]
+                for scan in segment.results[feed].scans:
+                    line = scans[scan.interval.pairs[-1]]
+                    if line is None:
+                        continue
+                    if first_line <= line and line + SCAN_LINES <= last_line:
+                        waiting[feed] += 1
+                        records[feed] += len(scan.records)
+                    elif first_line - 2 * SCAN_LINES < line < last_line + SCAN_LINES:
+                        raise ScheduleError(f"{self.name}: scan of feed {feed} at line {line} meets the hold at "
+                                            f"lines {first_line}-{last_line}")
+        if sum(waiting) < 2:
+            raise ScheduleError(f"{self.name}: hold at lines {first_line}-{last_line} holds {sum(waiting)} scans")
+        for feed in range(PARTITIONS):
+            if waiting[feed] > 3 or records[feed] > model.RECORD_STORE_DEPTH:
+                raise ScheduleError(f"{self.name}: feed {feed} has {waiting[feed]} scans of {records[feed]} records "
+                                    f"waiting at line {last_line}, more than the record buffer holds")
+        entry[1] = acks
+        entry[2] = sum(count << (4 * feed) for feed, count in enumerate(waiting))
+
     def packet_total(self):
         return sum(flags & 1 for flags, _ in self.context)
 
@@ -501,6 +546,8 @@ class Case:
         for segment in self.segments:
             if segment.check is not None:
                 segment.check[1] = segment.packet_bound
+        for hold in self.holds:
+            self.place_hold(*hold)
         # tolerant scans are not waited for by the drain, so wait for the last one's time
         last_scan = max((scans[scan.interval.pairs[-1]] for segment in self.segments for feed in range(PARTITIONS)
                          for scans in [segment.timelines[feed][2]] for scan in segment.results[feed].scans
@@ -992,6 +1039,117 @@ def wander(scale):
     return case
 
 
+def rounding_boundary(W):
+    """A window coefficient c near full scale and a sample x whose product sits one below a rounding step.
+
+    x*c + 2^(31-W) then ends in 32-W ones, so a rounding constant off by one
+    changes the windowed value.
+    """
+    modulus = 1 << (32 - W)
+    target = (1 << (31 - W)) - 1
+    for c in range(65535, 32768, -2):
+        for x in range(-32768, -8191):
+            if x * c % modulus == target:
+                return c, x
+    raise ScheduleError(f"no rounding boundary at W {W}")
+
+
+def full_scale(scale):
+    """Clipped full-scale tones at an averaging count of 16, through the window clamp, with sums near their limit."""
+    count = 16
+    case = Case("full_scale", 1001, HALF * (count + 5) + 64, phase=19)
+    W = model.word_width()
+    bins = [37, 200, 301, 555, 701, 911]
+    coefficient, level = rounding_boundary(W)
+    windows = [flat_words(), flat_words(), flat_words(coefficient), flat_words(), hann_words(), flat_words()]
+    for feed in range(PARTITIONS):
+        amplitude = case.rng.uniform(33000, 36000, 1)
+        case.signal(feed, 0, case.lines, Carriers(case.rng, [bins[feed]], amplitude, noise=40))
+
+    # feed 2 carries a constant B quadrature on a rounding step of the window
+    case.samples[2, :, 3] = level
+    case.start()
+    for feed, words in enumerate(windows):
+        case.load_window(words, stream=feed)
+    case.send(ALL, [(1, model.CFAR_FLOOR, tone_level(1500, count=count))])
+    case.taps()
+
+    # pairs 0 and 1 at a count of 1, then the count of 16 from pair 2 on
+    case.timed(HALF * 3 + 200, ALL, [(1, model.AVERAGE_COUNT, count - 1)])
+
+    # the scans start while pair 18 is read, and all six wait for the port at once
+    scan_line = HALF * (count + 4) + INGRESS + PAIR_LINES // 2
+    case.hold(scan_line - 100, scan_line + SCAN_LINES + 60)
+    case.finish(case.lines)
+
+    # behind a flat window a pair's Pxx reaches at least half of 2^(2W-1), and
+    # every feed reaches the window clamp where W allows
+    limit = count << (2 * W - 2)
+    clamp = (1 << 31) - (1 << (31 - W))
+    for feed in range(PARTITIONS):
+        scans = case.segments[0].results[feed].scans
+        coefficients = model.window_coefficients(windows[feed])
+        taps = np.array([model.window_coefficient(coefficients, tap) for tap in range(model.POINTS)])
+        clamped = sum(int((case.samples[feed, HALF * pair:HALF * pair + model.POINTS] * taps[:, None] >= clamp).sum())
+                      for pair in range(count + 2))
+        flat = len(set(windows[feed])) == 1
+        if [scan.count for scan in scans] != [1, 1, count] or scans[-1].dropped \
+                or flat and max(record.pxx for record in scans[-1].records) < limit:
+            raise ScheduleError(f"full_scale: feed {feed} scans {[(scan.flagged, scan.count) for scan in scans]}")
+        if W <= 14 and clamped == 0:
+            raise ScheduleError(f"full_scale: feed {feed} never reaches the window clamp")
+    return case
+
+
+def tail_bins(feed):
+    """Records in two neighbouring words late in the scan and in its last word (words 248, 249 and 255)."""
+    return [248 + 256 * (feed % 4), 249 + 256 * ((feed + 2) % 4), 255 + 256 * ((feed + 1) % 4)]
+
+
+def egress(scale):
+    """Turn order of the record merge and alternation with acknowledgements, with records at the end of each scan."""
+    case = Case("egress", 909, HALF * 12 + 64, phase=45)
+    late = 4 * HALF
+    for feed in range(PARTITIONS):
+        tail = tail_bins(feed)
+        while True:
+            bins = spread_bins(case.rng, 8, 14, avoid=tail)
+            if all(b % model.WORDS <= 236 for b in bins):
+                break
+        bins = tail + bins
+        case.signal(feed, 0, case.lines, Carriers(case.rng, bins, case.rng.uniform(2500, 4000, len(bins)), noise=300))
+
+    # feeds 0, 3 and 5 start a whole number of half-frames late, so their scans
+    # line up with the others but are missing from the first hold
+    for feed in (0, 3, 5):
+        case.pause(feed, 0, late)
+    case.start()
+    case.load_window(flat_words())
+    case.send(ALL, [(1, model.AVERAGE_COUNT, 0), (1, model.CFAR_FLOOR, tone_level(1000))])
+    case.taps()
+
+    # one scan each of partitions 1, 2 and 4 waiting, then two of every partition
+    # with three acknowledgements
+    case.hold(HALF * 4 + 100, HALF * 5)
+    reads = [(feed, [(0, model.PART_ID, 0), (0, model.WINDOW + feed, 0)]) for feed in (2, 5, 0)]
+    case.hold(HALF * 7 + 200, HALF * 9, during=reads)
+
+    # one window word rewritten with its own value while a pair is read, twice
+    # and a core cycle apart in phase, so that one write lands at once and the
+    # other waits for the framer's free cycle. Each discards its pair.
+    for half_frame, delay in ((9, 0), (10, 1)):
+        case.timed(HALF * half_frame + 250, ALL, [(1, model.WINDOW + 7, 0xFFFFFFFF)], delay=delay, ack=False)
+    case.finish(case.lines)
+
+    for segment in case.segments:
+        for feed in range(PARTITIONS):
+            for scan in segment.results[feed].scans:
+                found = {record.bin for record in scan.records}
+                if not set(tail_bins(feed)) <= found or scan.dropped:
+                    raise ScheduleError(f"egress: scan at {scan.timestamp} of feed {feed} flags {sorted(found)}")
+    return case
+
+
 RUNS = {
     "workload": workload,
     "registers": registers,
@@ -1001,6 +1159,8 @@ RUNS = {
     "resets": resets,
     "reset_sweep": reset_sweep,
     "wander": wander,
+    "full_scale": full_scale,
+    "egress": egress,
 }
 
 

@@ -456,12 +456,71 @@ module xsm_tb;
     packet_beats.delete();
   endtask
 
+  // egress order over a drain whose waiting packets the case names
+
+  int order_scans [6];
+  int order_acks = 0;
+  int order_left = 0;
+  int order_stream = -1;
+  int order_source = -1;
+  string order_sequence;
+
+  task automatic arm_order(int acks, logic [31:0] counts);
+    order_acks = acks;
+    order_left = acks;
+    for (int stream = 0; stream < 6; stream++) begin
+      order_scans[stream] = int'(counts[4 * stream +: 4]);
+      order_left += order_scans[stream];
+    end
+    order_stream = -1;
+    order_source = -1;
+    order_sequence = "";
+  endtask
+
+  // source 0 is the acknowledgements, 1 the record merge
+  task automatic check_order(int source, int stream);
+    int expected;
+    if (order_left == 0)
+      return;
+    order_sequence = {order_sequence, source == 0 ? " ack" : $sformatf(" %0d", stream)};
+    // the next scan takes some cycles to reach the egress after the last one,
+    // so only a second scan in a row shows a skipped acknowledgement
+    if (order_source == 1 && source == 1 && order_acks != 0)
+      fail($sformatf("egress order: two scans in a row while an acknowledgement waited (%s)", order_sequence));
+    if (source == 0) begin
+      if (order_acks == 0)
+        fail("egress order: an acknowledgement that was not waiting came inside the checked drain");
+      else
+        order_acks--;
+    end else begin
+      if (order_scans[stream] == 0)
+        fail($sformatf("egress order: partition %0d sent a scan, but none of its scans was waiting", stream));
+      else if (order_stream >= 0) begin
+        expected = order_stream;
+        do
+          expected = (expected + 1) % 6;
+        while (order_scans[expected] == 0 && expected != order_stream);
+        if (expected != stream)
+          fail($sformatf("turn order: partition %0d followed partition %0d, but partition %0d was next with a scan waiting (%s)",
+                         stream, order_stream, expected, order_sequence));
+      end
+      if (order_scans[stream] != 0)
+        order_scans[stream]--;
+      order_stream = stream;
+    end
+    order_source = source;
+    order_left--;
+    if (order_left == 0)
+      $display("egress order after the hold:%s", order_sequence);
+  endtask
+
   // acknowledgements
 
   task automatic take_acknowledgement();
     int length = 0;
     int packet = ack_packets;
     ack_packets++;
+    check_order(0, -1);
     if (ack_cursor >= ack_count) begin
       fail($sformatf("acknowledgement %0d was not expected (beat 0 %h, %0d beats)", packet, packet_beats[0],
                      packet_beats.size()));
@@ -559,6 +618,7 @@ module xsm_tb;
       fail($sformatf("partition %0d context packet %0d: packet count %0d, expected %0d", stream,
                      stream_arrivals[stream], packet_beats[0][51:48], stream_arrivals[stream] % 16));
     stream_arrivals[stream]++;
+    check_order(1, stream);
 
     cursor = stream_cursor[stream];
     if (cursor >= stream_packet_count[stream]) begin
@@ -671,7 +731,8 @@ module xsm_tb;
   endtask
 
   function automatic string context_field(int beat, logic [63:0] difference);
-    int record;
+    int    record;
+    string name;
     if (beat == 0) begin
       if (difference[63:60] != 0) return "packet type";
       if (difference[59:56] != 0) return "reserved bits 59:56";
@@ -694,11 +755,11 @@ module xsm_tb;
     end
     record = (beat - 4) / 3;
     case ((beat - 4) % 3)
-      0: return $sformatf("record %0d %s", record, difference[41:32] != 0 ? "bin" :
-                          difference[31:0] != 0 ? "noise estimate" : "reserved bits 63:42");
-      1: return $sformatf("record %0d %s", record, difference[63:32] != 0 ? "Pxx sum" : "Pyy sum");
-      default: return $sformatf("record %0d %s", record, difference[63:32] != 0 ? "Pxy real sum" : "Pxy imaginary sum");
+      0: name = difference[41:32] != 0 ? "bin" : difference[31:0] != 0 ? "noise estimate" : "reserved bits 63:42";
+      1: name = difference[63:32] != 0 ? "Pxx sum" : "Pyy sum";
+      default: name = difference[63:32] != 0 ? "Pxy real sum" : "Pxy imaginary sum";
     endcase
+    return $sformatf("record %0d %s", record, name);
   endfunction
 
   // update interval, from the arrival of each partition's packets
@@ -841,6 +902,8 @@ module xsm_tb;
         end
         OP_IDLE:
           control_idle_percent = a;
+        OP_ORDER:
+          arm_order(a, b);
         OP_CHECK_BLOCKED: begin
           if (control_blocked_cycles < longint'(a))
             fail($sformatf("control_tready held the driver for only %0d cycles, the case needs %0d",
@@ -879,6 +942,8 @@ module xsm_tb;
       fail($sformatf("%0d control beats were never sent", control_queue.size()));
     if (packet_beats.size() != 0)
       fail($sformatf("context packet left open after %0d beats", packet_beats.size()));
+    if (order_left != 0)
+      fail($sformatf("egress order: %0d of the waiting packets never came", order_left));
     if (settings[SET_FIGURES] != 0)
       report_figures();
     $display("%0d control beats taken, %0d acknowledgements, %0d context packets in %0d core cycles",

@@ -63,6 +63,7 @@ package xsm_tb_pkg;
   localparam logic [7:0] OP_CHECK_BLOCKED = 8'h0F;
   localparam logic [7:0] OP_MEASURE = 8'h10;
   localparam logic [7:0] OP_IDLE = 8'h11;
+  localparam logic [7:0] OP_ORDER = 8'h12;
 
   // context_tready modes
   localparam int STALL_NONE = 0;
