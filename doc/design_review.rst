@@ -48,8 +48,9 @@ commit of this file.
        pulse that the respin must catch
      - serious
      - Spare flops hang on free-running ``core_clk`` leaves only
-     - The project's spare-cell check (not yet written) and the respin's
-       bench runs (not yet written)
+     - The project's spare-cell check, which fails on a spare flop behind a
+       clock gate (seen to fail on its bad input). The respin's bench runs
+       are not yet written
    * - DR-5
      - A reset of one clock domain alone corrupted frames silently
      - serious
@@ -89,8 +90,8 @@ commit of this file.
      - minor
      - Budget of 550 ps. SRAM clock pins hang on the register tree, with
        flop-to-SRAM skew within 50 ps
-     - Routed timing of the accumulator loop and the project's skew report
-       (not yet run)
+     - Routed timing of the accumulator loop and the project's skew check
+       (16 ps flop-to-SRAM at the partition's clock tree)
    * - SR-1
      - At W = 16 and a count of 256, a half-scale carrier adds 2^28 per
        pair to Pxx, so the 32-bit sum wraps after 16 pairs and the
@@ -98,8 +99,9 @@ commit of this file.
      - serious
      - The product unit's scale shift s = max(0, 2W + n − 31) bounds every
        sum (plan, "Product")
-     - Model self-test of the bound at every W and count, and a bench run
-       with a full-scale carrier at a count of 16
+     - Model self-test of the bound at every W and count, the back end's
+       unit bench at a count of 256, and bench run ``full_scale``: clipped
+       full-scale tones at a count of 16 match the model exactly
    * - SR-2
      - The egress budget seemed to leave no room for the clock's insertion
        delay, which only shows after the clock tree is built
