@@ -420,8 +420,8 @@ module xsm_tb;
       end
     end
 
-    // context beats
-    if (!finishing && context_tvalid === 1'b1 && context_tready === 1'b1) begin
+    // context beats, once the first reset has acted, since a random start may show a beat before it
+    if (!finishing && core_released_once && context_tvalid === 1'b1 && context_tready === 1'b1) begin
       if (packet_beats.size() == 0)
         packet_first_cycle = core_cycle;
       packet_beats.push_back(context_tdata);
