@@ -16,15 +16,18 @@ LEF_DIR      := $(PLATFORM_DIR)/lef
 
 MACROS := fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
 
-vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 
 # synthesis maps to LVT and RVT, timing repair may add SLVT
-SYNTH_CELL_LIBS := $(call vt_libs,LVT) $(call vt_libs,RVT)
-REPAIR_CELL_LIBS := $(call vt_libs,SLVT)
+SYNTH_CELL_LIBS := $(call vt_libs,LVT,SS) $(call vt_libs,RVT,SS)
+REPAIR_CELL_LIBS := $(call vt_libs,SLVT,SS)
+
+# from the clock tree on, stages time the slow and the fast corner, and views cover typical too
+corner_libs = $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt),$(1)))
 MACRO_LIBS      := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS       := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
@@ -42,7 +45,7 @@ TOP_UNITS   := xsm_tap_fifo xsm_control_decoder xsm_config_bus xsm_record_merge 
 ifeq ($(LEVEL),xsm_top)
 KEEP_UNITS  ?= $(TOP_UNITS)
 BLACKBOX    ?= xsm_part
-PART_VIEWS  := build/xsm_part/abstract
+PART_VIEWS  ?= build/xsm_part/final
 else
 KEEP_UNITS  ?= $(PART_UNITS)
 BLACKBOX    ?=
@@ -63,6 +66,9 @@ export SYNTH_KEEP      := $(KEEP_UNITS)
 export SYNTH_BLACKBOX  := $(BLACKBOX)
 export SYNTH_OUT       := $(BUILD)/synth
 export FLOW_CELL_LIBS  := $(SYNTH_CELL_LIBS) $(REPAIR_CELL_LIBS)
+export FLOW_LIBS_SS    := $(call corner_libs,SS)
+export FLOW_LIBS_FF    := $(call corner_libs,FF)
+export FLOW_LIBS_TT    := $(call corner_libs,TT)
 export FLOW_MACRO_LIBS := $(MACRO_LIBS)
 export FLOW_LEFS       := $(TECH_LEF) $(CELL_LEFS) $(REPAIR_LEFS) $(MACRO_LEFS)
 export FLOW_DONT_USE   := $(DONT_USE)
@@ -89,10 +95,10 @@ define run_stage
 	if [ $$rc -ne 0 ]; then tail -20 $(BUILD)/$(1)/$(4).log; exit $$rc; fi
 endef
 
-STAGES := synth floorplan scan_swap pdn place scan_stitch spares detail_place report abstract
+STAGES := synth floorplan scan_swap pdn place scan_stitch spares detail_place report abstract cts global_route route eco final
 
-.PHONY: all $(STAGES) clean versions script FORCE
-all: report $(if $(filter xsm_part,$(LEVEL)),abstract)
+.PHONY: all $(STAGES) clean versions script signoff FORCE
+all: report final
 
 synth: $(BUILD)/synth/done
 floorplan: $(BUILD)/floorplan/done
@@ -104,6 +110,11 @@ spares: $(BUILD)/spares/done
 detail_place: $(BUILD)/detail_place/done
 report: $(BUILD)/report/done
 abstract: $(BUILD)/abstract/done
+cts: $(BUILD)/cts/done
+global_route: $(BUILD)/global_route/done
+route: $(BUILD)/route/done
+eco: $(BUILD)/eco/done
+final: $(BUILD)/final/done
 
 # synthesis
 $(BUILD)/synth/inputs.sha256: FORCE
@@ -123,7 +134,7 @@ STAGE_COMMON = tools/tools.mk flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(if $(PAR
 sourced = $(shell sed -n 's|^source \(flow/[a-z_]*\.tcl\).*|\1|p' $(FLOW_DIR)/$(1).tcl)
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/done $(if $(PART_VIEWS),$(PART_VIEWS)/done) FORCE
-	$(call hash_inputs,$(STAGE_COMMON) $(FLOW_DIR)/floorplan.tcl $(call sourced,floorplan) $(BUILD)/synth/$(LEVEL).v $(if $(PART_VIEWS),$(wildcard $(PART_VIEWS)/*)),$(FLOW_LEFS))
+	$(call hash_inputs,$(STAGE_COMMON) $(FLOW_DIR)/floorplan.tcl $(call sourced,floorplan) $(BUILD)/synth/$(LEVEL).v,$(FLOW_LEFS))
 $(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,$(FLOW_DIR)/floorplan.tcl,$(BUILD)/synth/$(LEVEL).v,floorplan)
 	@touch $@
@@ -142,6 +153,9 @@ $(eval $(call layout_stage,place,pdn))
 $(eval $(call layout_stage,scan_stitch,place))
 $(eval $(call layout_stage,spares,scan_stitch))
 $(eval $(call layout_stage,detail_place,spares))
+$(eval $(call layout_stage,cts,detail_place))
+$(eval $(call layout_stage,global_route,cts))
+$(eval $(call layout_stage,route,global_route))
 
 # placed timing in both modes, cell counts, chains and a picture
 ifeq ($(LEVEL),xsm_top)
@@ -163,23 +177,68 @@ $(BUILD)/report/done: $(BUILD)/report/inputs.sha256
 # the partition's placed views for the top
 $(eval $(call layout_stage,abstract,detail_place))
 
-# the top starts from the partition's views, made first in a make of their own
+# repairs on the routed database that the routed repair left: clock-pin slew and hold ends
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/done FORCE
+	$(call hash_inputs,$(STAGE_COMMON) flow/eco.tcl $(BUILD)/route/$(LEVEL).odb,)
+$(BUILD)/eco/done: $(BUILD)/eco/inputs.sha256
+	$(call run_stage,eco,flow/eco.tcl,$(BUILD)/route/$(LEVEL).odb,eco)
+	@touch $@
+
+# routed layout: extracted timing, views of the partition at each corner, GDS and a picture
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PART_GDS  := $(if $(PART_VIEWS),$(PART_VIEWS)/xsm_part.gds)
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/done FORCE
+	$(call hash_inputs,$(STAGE_COMMON) flow/final.tcl flow/figures.tcl flow/views.tcl flow/stream.py flow/picture.tcl $(PART_GDS) $(BUILD)/eco/$(LEVEL).odb,$(GDS_CELLS))
+$(BUILD)/final/done: $(BUILD)/final/inputs.sha256
+	$(call run_stage,final,flow/final.tcl,$(BUILD)/eco/$(LEVEL).odb,final)
+ifeq ($(LEVEL),xsm_part)
+	$(call run_stage,final,flow/views.tcl,$(BUILD)/final/$(LEVEL).odb,slow)
+	$(call run_stage,final,flow/views.tcl,$(BUILD)/final/$(LEVEL).odb,typical)
+	$(call run_stage,final,flow/views.tcl,$(BUILD)/final/$(LEVEL).odb,fast)
+endif
+	@$(STREAM) -rd def=$(BUILD)/final/$(LEVEL).def -rd out=$(BUILD)/final/$(LEVEL).gds -rd top=$(LEVEL) \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS) $(wildcard $(PART_VIEWS)/*.lef)" \
+	  -rd cells="$(GDS_CELLS)" -rd blocks="$(PART_GDS)" -rd allow_empty='fake.*' \
+	  -r flow/stream.py > $(BUILD)/final/stream.log 2>&1 || { tail $(BUILD)/final/stream.log; exit 1; }
+	@PICTURE_DEF=$(BUILD)/final/$(LEVEL).def PICTURE_PNG=$(BUILD)/final/$(LEVEL).routed.png PICTURE_ZOOM="$(PICTURE_ZOOM)" \
+	  $(VIEW) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	@cat $(BUILD)/final/timing.rpt
+	@touch $@
+
+# the top starts from the partition's routed views, made first in a make of their own
 ifeq ($(LEVEL),xsm_top)
 $(PART_VIEWS)/done: FORCE
-	@$(MAKE) --no-print-directory abstract LEVEL=xsm_part
+	@$(MAKE) --no-print-directory $(notdir $(PART_VIEWS)) LEVEL=xsm_part
 endif
 
-# run a script of one's own on a saved stage: make script SCRIPT=x.tcl FROM=detail_place
+# run a script of one's own on a saved stage: make script SCRIPT=x.tcl FROM=detail_place [IN=x.odb]
 FROM ?= detail_place
+IN ?= $(BUILD)/$(FROM)/$(LEVEL).odb
 script:
-	@STAGE=$(FROM) STAGE_IN=$(BUILD)/$(FROM)/$(LEVEL).odb STAGE_OUT=$(BUILD)/$(FROM) REPORT_MODE=func \
+	@STAGE=$(FROM) STAGE_IN=$(IN) STAGE_OUT=$(BUILD)/$(FROM) REPORT_MODE=func \
 	  $(PNR) $(SCRIPT)
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# Sign-off of both levels from a clean build, the partition first, since the top's levels
+# check reads its verdict, then the project's own checks. Every step runs, and the target
+# fails at the end if one of them failed.
+OWN_CHECKS = if $(MAKE) -s -q -f test.mk own-checks 2>/dev/null; [ $$? -ne 2 ]; then \
+	  $(MAKE) -f test.mk own-checks; else echo "own checks: test.mk has no own-checks target"; false; fi
+signoff:
+	@for level in xsm_part xsm_top; do $(MAKE) --no-print-directory clean LEVEL=$$level; done
+	$(MAKE) --no-print-directory final LEVEL=xsm_part
+	$(MAKE) --no-print-directory final LEVEL=xsm_top
+	@failed=""; \
+	$(SIGNOFF) run signoff/xsm_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/xsm_part || failed="$$failed xsm_part"; \
+	$(SIGNOFF) run signoff/xsm_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/xsm_top || failed="$$failed xsm_top"; \
+	{ $(OWN_CHECKS); } || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES)) $(BUILD)/times.txt
 
 FORCE:
 include test.mk
+include scripts/checks/checks.mk

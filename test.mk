@@ -1,7 +1,9 @@
 # landing checks, in the order CI runs them
 .PHONY: test test-model test-bench test-flow test-early gate-selftest
 
-test: test-model test-bench checks-selftest gate-selftest test-flow floorplan-check test-early
+include scripts/sim/sim.mk
+
+test: test-model test-bench checks-selftest gate-selftest test-flow floorplan-check test-netlist test-early
 
 test-model:
 	python3 model/test_model.py
@@ -28,3 +30,7 @@ gate-selftest:
 test-early:
 	$(SIGNOFF) run signoff/xsm_part.toml --early build/xsm_part/detail_place/xsm_part.def --out build/ci/xsm_part.early
 	$(SIGNOFF) run signoff/xsm_top.toml --early build/xsm_top/detail_place/xsm_top.def --out build/ci/xsm_top.early
+
+# netlist checks of the routed levels: scan shift, reset from X, equivalence with the RTL
+.PHONY: test-netlist
+test-netlist: scan-shift reset-sim equiv sim-selftest

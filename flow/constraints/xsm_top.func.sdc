@@ -66,8 +66,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sample_clk]
 
 # reset pins
 # The input delay gives the asynchronous pins an arrival to start from, the bound below
-# replaces the clock relation.
-set_input_delay {*}$core_outside 0 [get_ports {core_rst_n sample_rst_n}]
+# replaces the clock relation. It counts from the clock's edge, not from a register of the
+# tree, because the bound ignores clock latency and covers the pin's own wire alone.
+set_input_delay -clock core_clk 0 [get_ports {core_rst_n sample_rst_n}]
 # Both resets are asynchronous and enter two-stage synchronizers in each domain, so the pin
 # to first stage path is bounded to one core period instead of a port budget.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n}] $core_period

@@ -7,4 +7,4 @@ load_stage func
 estimate_parasitics -placement
 
 write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUT)/$::env(LEVEL).lef
-write_timing_model -library_name $::env(LEVEL) $::env(STAGE_OUT)/$::env(LEVEL).lib
+write_timing_model -library_name $::env(LEVEL)_SS $::env(STAGE_OUT)/$::env(LEVEL)_SS.lib

@@ -136,12 +136,16 @@ foreach {kind item orient} $columns {
     continue
   }
   set x [snap $x $x_grid]
+  # An R0 column stands half an M5 pitch east of the grid, so that its pin column lies
+  # between two M5 tracks as it does in MY. On a track, the router dropped vias onto the
+  # register files' 0.144 um pin pitch and left about 1,100 spacing faults there.
+  set pin_x [expr {$orient eq "R0" ? $x + 0.024 : $x}]
   set y $margin
   set width 0.0
   foreach name $item {
     set master [[$block findInst $name] getMaster]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-    puts [format "  %-48s %-20s %s %8.3f %8.3f" $name [$master getName] $orient $x $y]
+    place_macro -macro_name $name -location [list $pin_x $y] -orientation $orient -exact
+    puts [format "  %-48s %-20s %s %8.3f %8.3f" $name [$master getName] $orient $pin_x $y]
     set y [snap [expr {$y + [microns [$master getHeight]]}] $y_grid]
     set width [expr {max($width, [microns [$master getWidth]])}]
   }

@@ -1,8 +1,10 @@
 source flow/setup.tcl
+source flow/ports.tcl
 load_stage
 
 # SLVT waits for timing repair after placement
 set_dont_use {*_ASAP7_75t_SL}
+buffer_logic_inputs
 
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement

@@ -52,8 +52,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x 0.54 -halo_width_y 0.54
 
 # Pins: each feed's taps on the south edge over its column (feeds k and k + 3 share
-# column k), control and context on the east edge at the spine, scan, clocks and
-# resets at the west end of the spine.
+# column k), control and context on the east edge at the spine, scan and resets at the
+# west end of the spine, and the clocks at the middle of the north edge.
 set spine_low [expr {$margin + $part_height}]
 set spine_high [expr {$spine_low + $spine}]
 foreach column {0 1 2} {
@@ -70,9 +70,39 @@ foreach port [get_ports {control_* context_*}] { lappend east_names [get_name $p
 set_io_pin_constraint -pin_names $east_names \
   -region right:[expr {$spine_low - 60}]-[expr {$spine_high + 60}]
 set west_names {}
-foreach port [get_ports {scan_* core_clk sample_clk core_rst_n sample_rst_n}] { lappend west_names [get_name $port] }
+foreach port [get_ports {scan_* core_rst_n sample_rst_n}] { lappend west_names [get_name $port] }
 set_io_pin_constraint -pin_names $west_names -region left:[expr {$spine_low + 0.5}]-[expr {$spine_high - 0.5}]
+# The core_clk tree reaches every partition pin before the top's registers, which wait for
+# the partitions' own 235 ps of tree. Entering at the middle of the die, over u_part4 on
+# M7, it spans half the spine each way: from the west end, the top's registers stood at
+# 740 ps, and 5% OCV on that cost each port and crossing path about 70 ps.
+set_io_pin_constraint -pin_names {core_clk sample_clk} \
+  -region top:[expr {$die_width / 2 - 3}]-[expr {$die_width / 2 + 3}]
 place_pins -hor_layers M6 -ver_layers M7 -min_distance 0.128
+
+# Each column's tap pins then stand evenly over the span of its partitions' sample pins,
+# where the tap FIFOs hand their words on. Left to place_pins, columns 1 and 2 packed
+# their 130 pins into about 15 um at one end, and the spine above them overflowed.
+foreach column {0 1 2} {
+  set sample_xs {}
+  foreach term [[$block findInst u_part$column] getITerms] {
+    if {[string match sample_* [[$term getMTerm] getName]]} { lappend sample_xs [microns [lindex [$term getAvgXY] 1]] }
+  }
+  set from [tcl::mathfunc::min {*}$sample_xs]
+  set to [tcl::mathfunc::max {*}$sample_xs]
+  set names {}
+  foreach feed [list $column [expr {$column + 3}]] {
+    lappend names tap_valid\[$feed\]
+    for {set bit [expr {64 * $feed}]} {$bit < 64 * $feed + 64} {incr bit} { lappend names tap_data\[$bit\] }
+  }
+  set step [expr {($to - $from) / ([llength $names] - 1)}]
+  set x $from
+  foreach name $names {
+    place_pin -pin_name $name -layer M7 -location [list $x 0.035] -pin_size {0.032 0.069} -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+  puts [format "tap pins of column %d from %.1f to %.1f um" $column $from $to]
+}
 
 report_design_area
 save_stage 1

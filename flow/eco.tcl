@@ -1,0 +1,40 @@
+source flow/setup.tcl
+set clock_tree_built 1
+load_stage {func shift} {slow fast}
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set top_layer [expr {$::env(LEVEL) eq "xsm_part" ? "M5" : "M7"}]
+set route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+remove_fillers
+
+# Register clock pins keep under the typical corner's 60 ps. Leaves aim at 60 ps at the
+# slow corner, which left one routed leaf of the partition at 89 ps (typical) after setup
+# repair had moved registers onto it.
+repair_clock_tree -max_slew 60 -route_args $route_args
+
+# Hold ends that the routed repair left get one delay cell in front of the pin, where
+# setup has room for it.
+extract_parasitics
+write_spef $::env(STAGE_OUT)/eco.spef
+read_spef $::env(STAGE_OUT)/eco.spef
+global_route -start_incremental
+set padded 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 2] {
+  set pin [$path endpoint]
+  set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$setup eq "" || [sta::time_sta_ui [$setup slack]] < 40} continue
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_eco -net_name hold_eco
+  incr padded
+}
+puts "hold ends padded: $padded"
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
+check_wiring
+
+save_stage 1
