@@ -11,6 +11,10 @@ remove_fillers
 # repair had moved registers onto it.
 repair_clock_tree -max_slew 60 -route_args $route_args
 
+# the retuned tree moves latencies, so setup and hold are repaired again on its routes,
+# and late registers may take an earlier clock
+repair_routed_timing -setup_margin 2 -hold_margin 5 -all_gains -route_args $route_args
+
 # Hold ends that the routed repair left get one delay cell in front of the pin, where
 # setup has room for it.
 extract_parasitics

@@ -1,12 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is placed timing at SS
-(0.63 V, 100 C) in the func mode, with 5% OCV (10% on the macros), 20 ps of setup and
-8 ps of hold uncertainty, estimated wires and ideal clocks, so hold is before any hold
-repair. Overflow is the final density overflow of global placement. No run has been
-routed yet, so no run has a DRC count. Area is the placed standard-cell area without
-taps and macros. A record that explains a row is named in its last column.
+Each row is one run of the flow that decided something. Up to run 10, timing is placed
+timing at SS (0.63 V, 100 C) in the func mode, with 5% OCV (10% on the macros), 20 ps of
+setup and 8 ps of hold uncertainty, estimated wires and ideal clocks, so hold is before
+any hold repair, and overflow is the final density overflow of global placement. From
+run 11 on, timing is the flow's own on extracted wires behind the clock tree: setup at SS
+and hold at FF, the worst of the func and shift modes. Overflow is then the global route's
+tracks over the full capacity of its edges, and DRC the router's count after detailed
+routing. Area is the placed standard-cell area without taps, macros and fillers. A record
+that explains a row is named in its last column.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +135,105 @@ taps and macros. A record that explains a row is named in its last column.
      - not routed
      - 4,978
      - top_slvt.rst
+   * - 11
+     - xsm_part
+     - committed RTL, 85,671 cells
+     - routed, views
+     - +15.7
+     - 0
+     - +7.8
+     - 0
+     - 1,136, then 0
+     - 14,927
+     - part_routed.rst
+   * - 12
+     - xsm_part
+     - as run 11, input ports into logic buffered
+     - routed, views
+     - +17.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 14,933
+     - part_routed.rst
+   * - 13
+     - xsm_top
+     - views of run 12, clocks at the west end
+     - global route, failed
+     - -78.6
+     - -155
+     - -2.7
+     - 19,476
+     - not routed
+     - not kept
+     - top_routed.rst
+   * - 14
+     - xsm_part
+     - as run 12, signals on M2 to M5, M6 left to the supply straps
+     - routed, views
+     - +3.1
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 14,755
+     - part_routed.rst
+   * - 15
+     - xsm_top
+     - views of run 14, clocks at the west end
+     - routed
+     - -69.2
+     - -345
+     - +2.1
+     - 0
+     - 0
+     - not kept
+     - top_routed.rst
+   * - 16
+     - xsm_top
+     - as run 15, clocks in the middle of the north edge
+     - routed
+     - -84.5
+     - -4,166
+     - +2.5
+     - 0
+     - 0
+     - 6,018
+     - top_routed.rst
+   * - 17
+     - xsm_part
+     - run 14, whole sign-off
+     - sign-off
+     - +12.1
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 14,755
+     - part_signoff.rst
+   * - 18
+     - xsm_part
+     - as run 14, M5 straps at 2.7 um, ECO stage
+     - routed, views
+     - +2.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 15,080
+     - part_signoff.rst
+   * - 19
+     - xsm_top
+     - views of run 18, ECO stage
+     - routed
+     - -59.8
+     - -99
+     - +6.2
+     - 0
+     - 0
+     - 5,812
+     - top_routed.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup
@@ -141,3 +243,6 @@ SLVT only for what is left. No partition run needed SLVT, and run 10 used one ce
 Pictures of the placed levels: ``xsm_part.placed.png`` (run 8), ``xsm_top.placed.png``
 (run 10, the whole die, where top cells are too small to show) and
 ``xsm_top.placed.zoom.png`` (run 10, the east half of the spine and the east strip).
+Pictures of the routed levels: ``xsm_part.routed.png`` (run 18), ``xsm_top.routed.png``
+(run 19) and ``xsm_top.routed.zoom.png`` (run 19, the same window as the placed zoom, with
+the top's M6 wires across the east partitions beside the spine).
