@@ -5,7 +5,7 @@ CHECK_PYTHON     ?= python3 -B
 CHECK_TIMER      ?= $(VIEW_TOOL) -no_init -no_splash -threads 2 -exit
 CHECK_LEVELS     := xsm_part xsm_top
 CHECK_STAGE      ?= final
-CHECK_PART_VIEWS ?= build/xsm_part/abstract
+CHECK_PART_VIEWS ?= build/xsm_part/final
 CHECK_OUT        := build/checks
 CHECK_CASES      := tests/cases/checks
 
