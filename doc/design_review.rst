@@ -110,7 +110,9 @@ commit of this file.
        registers, and the port registers stay within 30 ps of that mean,
        so insertion delay is not part of the 238 ps (plan, "Port budgets")
      - Sign-off's port timing and clock checks on the routed top (not yet
-       run)
+       run). The routed top still misses the ingress side of the egress by
+       59.8 ps, because ``context_tready`` feeds a clock gate whose clock
+       arrives early. That miss is listed in the open items
    * - SR-3
      - A dropped record could take the end of a scan with it, so the merge
        waited for good and blocked the other partitions
