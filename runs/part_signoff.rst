@@ -44,6 +44,9 @@ a delay cell on each hold end the repairs leave.
      - 63.9%
      - 64.3%
 
-A second whole sign-off on the layout of run 18 was started and had not
-finished when this record was written, so the IR drop and the clock slew of
-run 18 are not yet measured by the sign-off command.
+A second whole sign-off on the layout of run 18 had passed slack, clocks,
+IR drop, power, gate-level simulation, LVS, equivalence, the RTL check,
+crossings, routing and electrical when this record was written
+(``signoff/xsm_part.second.txt``). Its only failures were the open-item rows
+for the misses above, which those passes made stale and which are removed.
+DRC and mutants had not yet run on this layout.
