@@ -55,10 +55,15 @@ for path in globals().get("blocks", "").split():
     reading.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
     layout.read(path, reading)
     block = layout.cell(block_top.name)
-    for parent in list(abstract.each_parent_inst()):
-        instance = parent.inst()
-        instance.cell_index = block.cell_index()
+    parents = {parent.parent_cell_index() for parent in abstract.each_parent_inst()}
+    for index in parents:
+        parent = layout.cell(index)
+        for instance in [item for item in parent.each_inst() if item.cell_index == abstract.cell_index()]:
+            instance.cell_index = block.cell_index()
+    if abstract.parent_cells():
+        fail(f"{block_top.name}: instances still on its abstract")
     layout.delete_cell(abstract.cell_index())
+    print(f"{path}: {sum(1 for _ in block.each_parent_inst())} instances of {block_top.name}")
 
 # Pins of the DEF come on the pin datatype alone. They are metal too, so they are drawn on
 # the layer's own datatype, where a wire of the level above meets them.
@@ -83,6 +88,9 @@ for cell in result.each_cell():
     if cell.name != top and cell.parent_cells() == 0:
         fail(f"cell {cell.name} is placed nowhere")
 
-result.write(out)
+# no time stamp, so that the same layout gives the same file
+writing = pya.SaveLayoutOptions()
+writing.gds2_write_timestamps = False
+result.write(out, writing)
 print(f"wrote {out}: {sum(1 for _ in result.each_cell())} cells")
 sys.exit(1 if errors else 0)
