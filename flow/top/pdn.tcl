@@ -8,16 +8,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M1 and M2 rails under the rows, M7 straps across the die that join the spine, the channels
-# and the partitions' M6 pins, and an M8 and M9 mesh on the 35 um bump pitch
+# and the partitions' M6 pins, and an M8 and M9 mesh under the bumps. M8 and M9 carry
+# supplies alone, so their straps stand at the M7 pitch: at 17.5 um the six partitions'
+# current dropped the partitions' supply by 5.8%. Wider straps break the deck's 2 um limit.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 17.5 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 17.5 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-# V6 and V8 cuts keep the deck's spacing only at these pitches
+# V6 and V8 cuts keep the deck's spacing only at these pitches; at the default the stacks
+# from the rails to M7 left 70,000 V6 spacing markers in the spine
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
