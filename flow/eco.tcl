@@ -11,6 +11,32 @@ remove_fillers
 # repair had moved registers onto it.
 repair_clock_tree -max_slew 60 -route_args $route_args
 
+# Hold buffers sized on earlier estimates come out of paths that miss setup but keep over
+# 20 ps of hold, one a path: an egress output of the top kept 24 ps of hold behind four
+# of them and missed setup by 12 ps.
+extract_parasitics
+write_spef $::env(STAGE_OUT)/eco.spef
+read_spef $::env(STAGE_OUT)/eco.spef
+set trimmed {}
+foreach path [find_timing_paths -path_delay max -group_path_count 300 -slack_max 0] {
+  set hold [lindex [find_timing_paths -to [$path endpoint] -path_delay min] 0]
+  if {$hold eq "" || [sta::time_sta_ui [$hold slack]] < 20} continue
+  foreach pin [[$path path] pins] {
+    set cell [get_name [$pin instance]]
+    if {[string match hold* $cell] && $cell ni $trimmed} {
+      lappend trimmed $cell
+      break
+    }
+  }
+}
+puts "hold buffers taken out: [llength $trimmed]"
+if {[llength $trimmed]} {
+  global_route -start_incremental
+  remove_buffers {*}$trimmed
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
 # the retuned tree moves latencies, so setup and hold are repaired again on its routes,
 # and late registers may take an earlier clock
 repair_routed_timing -setup_margin 2 -hold_margin 5 -all_gains -route_args $route_args

@@ -7,6 +7,15 @@ load_stage
 set_dont_use {*_ASAP7_75t_SL}
 buffer_logic_inputs
 
+# Each reset pin reaches the first stages of two synchronizers, and sign-off takes a pin
+# that drives several cells for one that meets logic, so it gets a buffer too.
+set block [ord::get_db_block]
+foreach name {core_rst_n sample_rst_n} {
+  set buffer [insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+}
+
 global_placement -timing_driven -density 0.6
 
 # The spine register of every partition port stands in the spine at the port's x, so that
