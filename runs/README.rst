@@ -234,6 +234,50 @@ that explains a row is named in its last column.
      - 0
      - 5,812
      - top_routed.rst
+   * - 20
+     - xsm_part
+     - run 18, whole sign-off
+     - sign-off
+     - +2.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 15,080
+     - part_signoff.rst
+   * - 21
+     - xsm_part
+     - run 18, whole sign-off, open-items rows removed
+     - sign-off, PASS
+     - +2.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 15,080
+     - part_signoff.rst
+   * - 22
+     - xsm_top
+     - run 19, whole sign-off
+     - sign-off
+     - -62.8
+     - -105
+     - +4.9
+     - 0
+     - 70,004 (V6 spacing, deck)
+     - 5,812
+     - top_signoff.rst
+   * - 23
+     - xsm_top
+     - as run 19, M8 and M9 straps at 5.4 um, V6 cut pitch, reset pins buffered, GDS merge mended, hold buffers trimmed in the ECO
+     - routed
+     - -59.2
+     - -76
+     - +5.0
+     - 0
+     - 0
+     - 5,685
+     - top_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup

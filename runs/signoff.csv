@@ -3,15 +3,32 @@ xsm_part,bench_lost_samples,0
 xsm_part,bench_steady_from_ns,4584
 xsm_part,bench_steady_to_ns,21456
 xsm_part,bench_update_cycles,2048
-xsm_part,cell_area_um2,14754.8
+xsm_part,cell_area_um2,15079.8
 xsm_part,core_area_um2,45777.9
 xsm_part,die_area_um2,47692.7
 xsm_part,excepted_endpoints,0
 xsm_part,exceptions,2
-xsm_part,hold_slack_ns,-0.000708
+xsm_part,hold_slack_ns,0.004951
 xsm_part,period_ns,0.678
-xsm_part,power_mw,132.297
-xsm_part,setup_slack_ns,0.012055
+xsm_part,power_mw,134.124
+xsm_part,setup_slack_ns,0.002839
 xsm_part,synth_cells,85650
 xsm_part,timed_endpoints,78586
-xsm_part,wire_length_um,619439
+xsm_part,wire_length_um,624632
+xsm_top,bench_lost_samples,0
+xsm_top,bench_steady_from_ns,4584
+xsm_top,bench_steady_to_ns,21456
+xsm_top,bench_update_cycles,2048
+xsm_top,cell_area_um2,5812.42
+xsm_top,core_area_um2,314467
+xsm_top,die_area_um2,319810
+xsm_top,excepted_endpoints,1800
+xsm_top,exceptions,14
+xsm_top,hold_slack_ns,0.004886
+xsm_top,max_delays_ns,5.678
+xsm_top,period_ns,0.678
+xsm_top,power_mw,816.381
+xsm_top,setup_slack_ns,-0.062788
+xsm_top,synth_cells,19260
+xsm_top,timed_endpoints,41528
+xsm_top,wire_length_um,464151
