@@ -245,13 +245,25 @@ module xsm_accumulator
   assign reread_pxx = reread_data[0];
   assign reread_pyy = reread_data[1];
 
-  // checks
+  // Checks, for simulation only. They are armed by the first reset, since before it the
+  // registers hold whatever state the simulation starts from.
+`ifndef SYNTHESIS
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clock)
-    if (reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+
+  always_ff @(posedge clock)
+    if (reset_n && checks_armed) begin
       assert (!(bank_write && scan_busy));
       assert (!(update_slot0 && scan_read_enable));
       assert (!(pair_start && tag_count == 2'd0));
       assert (!(pair_tag_valid && !pair_start && tag_count == 2'(TAG_DEPTH)));
     end
+
+`endif
 
 endmodule

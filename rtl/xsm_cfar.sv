@@ -407,11 +407,23 @@ module xsm_cfar
         scan_busy <= 1'b0;
     end
 
-  // checks
+  // Checks, for simulation only. They are armed by the first reset, since before it the
+  // registers hold whatever state the simulation starts from.
+`ifndef SYNTHESIS
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clock)
-    if (reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+
+  always_ff @(posedge clock)
+    if (reset_n && checks_armed) begin
       assert (!(scan_start && scan_busy));
       assert (!(read_valid && data_valid && !run));
     end
+
+`endif
 
 endmodule

@@ -184,13 +184,25 @@ module xsm_record_buffer
         queue_head <= queue_head + 1'b1;
     end
 
-  // checks
+  // Checks, for simulation only. They are armed by the first reset, since before it the
+  // registers hold whatever state the simulation starts from.
+`ifndef SYNTHESIS
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clock)
-    if (reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+
+  always_ff @(posedge clock)
+    if (reset_n && checks_armed) begin
       assert (credits <= 3'(RECORD_CREDITS));
       assert (!(record_write && scan_records == 6'(STORE_DEPTH)));
       assert (!(scan_start && scan_accepted));
       assert (drops_waiting < 11'd2000);
     end
+
+`endif
 
 endmodule
