@@ -1,7 +1,6 @@
 module xsm_context_builder (
   input  logic        core_clk,
   input  logic        reset_n,
-  input  logic        scan_en,
 
   // merged scans: last in bit 67, partition in bits 66:64
   input  logic        record_valid,
@@ -172,7 +171,6 @@ module xsm_context_builder (
   xsm_context_egress u_egress (
     .core_clk       (core_clk),
     .reset_n        (reset_n),
-    .scan_en        (scan_en),
     .push           (push),
     .push_data      (push_data),
     .push_last      (push_last),

@@ -1,7 +1,6 @@
 module xsm_context_egress (
   input  logic        core_clk,
   input  logic        reset_n,
-  input  logic        scan_en,
 
   // beats from the builder, taken whenever ready
   input  logic        push,
@@ -17,36 +16,30 @@ module xsm_context_egress (
   input  logic        context_tready
 );
 
-  // context_tready reaches only the enable of the output register's clock gate
-  // and the skid flag, because its input budget leaves no time for a fanout
-  // to the 75 output flops. The port flops drive the ports alone, copies of
-  // them feed the logic.
+  // context_tready reaches only the load enable of the output registers and the skid
+  // flag. The output registers run on the free clock with a load enable, so that the
+  // input's budget, which counts from the mean clock arrival, is spent on the fanout to
+  // them and not on the early edge that a clock gate ahead of them would see. The port
+  // flops drive the ports alone, and a copy of the valid flag feeds the logic.
   logic        load;
-  logic        output_clock;
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        skid_last;
   logic        next_valid;
   logic        valid_copy;
 
-  assign load       = context_tready | ~valid_copy;
+  assign load       = context_tready | ~valid_copy | ~reset_n;
   assign ready      = ~skid_valid;
   assign next_valid = reset_n & (skid_valid | push);
 
-  xsm_clock_gate u_output_gate (
-    .clock       (core_clk),
-    .enable      (load | ~reset_n),
-    .scan_en     (scan_en),
-    .gated_clock (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    context_tvalid <= next_valid;
-    valid_copy     <= next_valid;
-    context_tkeep  <= {8{next_valid}};
-    context_tlast  <= reset_n & (skid_valid ? skid_last : push_last);
-    context_tdata  <= skid_valid ? skid_data : push_data;
-  end
+  always_ff @(posedge core_clk)
+    if (load) begin
+      context_tvalid <= next_valid;
+      valid_copy     <= next_valid;
+      context_tkeep  <= {8{next_valid}};
+      context_tlast  <= reset_n & (skid_valid ? skid_last : push_last);
+      context_tdata  <= skid_valid ? skid_data : push_data;
+    end
 
   always_ff @(posedge core_clk)
     if (!reset_n)

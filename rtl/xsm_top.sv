@@ -162,7 +162,6 @@ module xsm_top (
   xsm_context_builder u_context_builder (
     .core_clk       (core_clk),
     .reset_n        (east_reset_n),
-    .scan_en        (scan_en),
     .record_valid   (merged_valid),
     .record_word    (merged_word),
     .record_pop     (merged_pop),
