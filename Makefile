@@ -95,7 +95,7 @@ define run_stage
 	if [ $$rc -ne 0 ]; then tail -20 $(BUILD)/$(1)/$(4).log; exit $$rc; fi
 endef
 
-STAGES := synth floorplan scan_swap pdn place scan_stitch spares detail_place report abstract cts global_route route eco final
+STAGES := synth floorplan scan_swap pdn place scan_stitch spares detail_place report abstract cts global_route route eco port_eco final
 
 .PHONY: all $(STAGES) clean versions script signoff FORCE
 all: report final
@@ -114,6 +114,7 @@ cts: $(BUILD)/cts/done
 global_route: $(BUILD)/global_route/done
 route: $(BUILD)/route/done
 eco: $(BUILD)/eco/done
+port_eco: $(BUILD)/port_eco/done
 final: $(BUILD)/final/done
 
 # synthesis
@@ -187,10 +188,19 @@ $(BUILD)/eco/done: $(BUILD)/eco/inputs.sha256
 # routed layout: extracted timing, views of the partition at each corner, GDS and a picture
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PART_GDS  := $(if $(PART_VIEWS),$(PART_VIEWS)/xsm_part.gds)
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/done FORCE
-	$(call hash_inputs,$(STAGE_COMMON) flow/final.tcl flow/figures.tcl flow/views.tcl flow/stream.py flow/picture.tcl $(PART_GDS) $(BUILD)/eco/$(LEVEL).odb,$(GDS_CELLS))
+# At the top, a last ECO on the routed database mends the ends that the top's ports alone
+# bring: hold from input ports and slew at the tap inputs.
+ifeq ($(LEVEL),xsm_top)
+$(eval $(call layout_stage,port_eco,eco))
+ROUTED := port_eco
+else
+ROUTED := eco
+endif
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/$(ROUTED)/done FORCE
+	$(call hash_inputs,$(STAGE_COMMON) flow/final.tcl flow/figures.tcl flow/views.tcl flow/stream.py flow/picture.tcl $(PART_GDS) $(BUILD)/$(ROUTED)/$(LEVEL).odb,$(GDS_CELLS))
 $(BUILD)/final/done: $(BUILD)/final/inputs.sha256
-	$(call run_stage,final,flow/final.tcl,$(BUILD)/eco/$(LEVEL).odb,final)
+	$(call run_stage,final,flow/final.tcl,$(BUILD)/$(ROUTED)/$(LEVEL).odb,final)
 ifeq ($(LEVEL),xsm_part)
 	$(call run_stage,final,flow/views.tcl,$(BUILD)/final/$(LEVEL).odb,slow)
 	$(call run_stage,final,flow/views.tcl,$(BUILD)/final/$(LEVEL).odb,typical)

@@ -6,9 +6,8 @@ estimate_parasitics -placement
 # Trees of strong buffers on M5 for both clocks. The partitions' core_clk pins count with
 # the insertion delay of their views, so the top's registers are balanced against the
 # partitions' own registers, and the tap FIFOs' write side gets a sample_clk tree of its own.
-# Clock gates are copied down to their leaves: the egress gate's enable comes from
-# context_tready within the port budget, and a gate ahead of a subtree sees its edge
-# about 110 ps early.
+# Clock gates are copied down to their leaves, since a gate ahead of a subtree sees its
+# edge about 110 ps early and its enable has to be ready by then.
 set_routing_layers -signal M2-M7 -clock M4-M7
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \

@@ -1,0 +1,60 @@
+source flow/setup.tcl
+set clock_tree_built 1
+load_stage {func shift} {slow fast}
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+remove_fillers
+
+# The port budgets' reference register is the one nearest the mean clock arrival when the
+# SDC is read. Read again on extracted wires, the choice follows them, as sign-off's does.
+extract_parasitics
+write_spef $::env(STAGE_OUT)/port_eco.spef
+read_spef $::env(STAGE_OUT)/port_eco.spef
+foreach mode {func shift} { read_mode $mode $mode }
+
+# Hold on paths from input ports. Their budgets run from 0 to 440 ps (context_tready)
+# against the mean clock arrival. The 5% on-chip variation of the clock over its 500 ps of
+# insertion, which no common-path credit offsets at a port, leaves no window there that
+# meets setup at the slow corner and hold at the fast one (plan, "Port budgets"). A hold
+# miss fails at any clock, so those ends are padded until they meet hold, even where setup
+# then misses; that miss stands in the open items with its figure. Only ends that miss
+# are padded.
+proc port_hold_ends {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 400 -slack_max 0] {
+    if {[[$path startpoint] is_top_level_port]} { lappend ends [get_full_name [$path endpoint]] }
+  }
+  return $ends
+}
+global_route -start_incremental
+set ends [port_hold_ends]
+puts "hold ends from input ports: [llength $ends]"
+if {[llength $ends]} {
+  repair_timing -hold -hold_margin 3 -allow_setup_violations -hold_missed_only
+}
+puts "hold ends from input ports after repair: [llength [port_hold_ends]]"
+
+# Slew on extracted wires: a tap input's first buffer stood 0.2 ps over the 320 ps limit.
+repair_design -slew_margin 5 -cap_margin 5
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
+check_wiring
+
+# figures on the final wires, with the reference register chosen on them
+extract_parasitics
+write_spef $::env(STAGE_OUT)/port_eco.spef
+read_spef $::env(STAGE_OUT)/port_eco.spef
+foreach mode {func shift} { read_mode $mode $mode }
+source flow/figures.tcl
+report_scene_figures $::env(STAGE_OUT)/timing.rpt
+report_checks -from [get_ports context_tready] -path_delay max -digits 1 -scene func_slow > $::env(STAGE_OUT)/ports.rpt
+report_checks -from [get_ports context_tready] -path_delay min -digits 1 -scene func_fast >> $::env(STAGE_OUT)/ports.rpt
+
+save_stage 1
