@@ -27,36 +27,6 @@ proc port_hold_ends {} {
   return $ends
 }
 global_route -start_incremental
-
-# An input whose first cell stands far from its pin drives the whole wire with the
-# driver that the budgets assume: a tap input's buffer 181 um north of its pin read 320 ps
-# of slew at sign-off against the limit of 320. Such inputs get a buffer at the pin.
-set block [ord::get_db_block]
-set near_pin 0
-foreach term [$block getBTerms] {
-  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
-  set net [$term getNet]
-  if {$net eq "NULL" || [$term getName] in {core_clk sample_clk}} continue
-  set box [$term getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set far 0
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found ix iy
-    if {$found && abs($ix - $x) + abs($iy - $y) > [ord::microns_to_dbu 100]} { set far 1 }
-  }
-  if {!$far} continue
-  # a little inside the die from the pin
-  set die [$block getDieArea]
-  set px [expr {min(max($x, [$die xMin] + 2000), [$die xMax] - 2000)}]
-  set py [expr {min(max($y, [$die yMin] + 2000), [$die yMax] - 2000)}]
-  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L \
-    -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] \
-    -buffer_name pin_buffer -net_name pin_net
-  incr near_pin
-}
-puts "inputs buffered at their pins: $near_pin"
-
 set ends [port_hold_ends]
 puts "hold ends from input ports: [llength $ends]"
 if {[llength $ends]} {
