@@ -34,8 +34,22 @@ if {[llength $ends]} {
 }
 puts "hold ends from input ports after repair: [llength [port_hold_ends]]"
 
-# Slew on extracted wires: a tap input's first buffer stood 0.2 ps over the 320 ps limit.
-repair_design -slew_margin 5 -cap_margin 5
+# Slew at the tap inputs. Each tap input crosses its partition to the tap FIFO in the
+# spine, about 180 um, and only the budgets' BUFx4 drives it, since no cell fits beside a
+# pin over a partition. At the least spacing one such wire read 46 fF and 320.2 ps of slew
+# at sign-off against the limit of 320 ps. These nets are routed again at twice the
+# spacing, which lowers their coupling to their neighbours.
+create_ndr -name tap_spacing -spacing {M2:M7 *2}
+set block [ord::get_db_block]
+set spaced 0
+foreach port [get_ports {tap_data* tap_valid*}] {
+  set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+  assign_ndr -ndr tap_spacing -net [$net getName]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr spaced
+}
+puts "tap inputs routed again at twice the spacing: $spaced"
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
