@@ -103,16 +103,19 @@ commit of this file.
        unit bench at a count of 256, and bench run ``full_scale``: clipped
        full-scale tones at a count of 16 match the model exactly
    * - SR-2
-     - The egress budget seemed to leave no room for the clock's insertion
-       delay, which only shows after the clock tree is built
+     - The egress budget leaves no room for the clock's insertion delay,
+       which only shows after the clock tree is built
      - serious
      - Port budgets count from the mean clock arrival at the block's
        registers, and the port registers stay within 30 ps of that mean,
-       so insertion delay is not part of the 238 ps (plan, "Port budgets")
-     - Sign-off's port timing and clock checks on the routed top (not yet
-       run). The routed top still misses the ingress side of the egress by
-       59.8 ps, because ``context_tready`` feeds a clock gate whose clock
-       arrives early. That miss is listed in the open items
+       so the insertion delay itself is not part of the 238 ps. Its on-chip
+       variation is: about 14% of 500 ps on each of the two clock paths,
+       with no common-path credit at a port, closes the window of
+       ``context_tready`` (plan, "Port budgets"). Still open: hold is met,
+       and setup at SS misses on the ends fed by ``context_tready``
+     - Sign-off's slack and clock checks on the routed top (runs 22 to 27):
+       the outputs and the control ports meet; the ready's miss stands in
+       the open items with its figure
    * - SR-3
      - A dropped record could take the end of a scan with it, so the merge
        waited for good and blocked the other partitions

@@ -388,6 +388,25 @@ the context egress (678 − 440) hold clock-to-output (about 75 ps), the output
 buffer and wire from the east strip's flops to the pins, OCV and the 20 ps
 uncertainty. This is why those flops sit at the east edge.
 
+The budget counts from the mean arrival, but the on-chip variation of the
+clock does not. With 5% early and late derates on every cell and wire of the
+tree, the reference register's clock and the port register's clock each
+spread by about 14% of their 500 ps of insertion at SS (early against late,
+slews included), and no common-path credit offsets that spread at a port.
+For ``context_tready``, input delay 0 to 440 ps, the routed top reads setup
+slack and hold slack at SS that add up to about −3 ps: no data path meets
+both, and the fast corner's hold needs about 20 ps more, which cells give
+only at about 2.4 times that delay at SS. The port's setup at SS is therefore
+missed, by the least that keeps hold met at every corner (the open items list
+the figure), and hold is padded on those ends by the top's port ECO stage.
+Three structures were measured (runs 22, 25 and 26 of the run table): the ready
+into a clock gate's enable (setup −62.8 ps, the gate sees its edge early), the
+ready into the load enables of free-running registers (setup −56.4 ps once
+hold is padded), and those registers behind a clock gate with an enable that
+the ready does not reach (setup and hold slack at SS add to −22 ps). The
+second stands. A shallower clock at the top, or a smaller budget for the
+ready outside the block, would close it.
+
 The partition's ports are registered on both sides of its edge, and the
 spine's registers sit within about 20 um of the pin edge. Each partition port
 gets 30% of the period (203 ps) as input and output delay, which covers the
@@ -499,8 +518,34 @@ east side.
 
 The partition's grid has M1 and M2 rails and M5 and M6 straps, with M5 over
 the SRAMs' M4 supply pins, and supply pins on M6 only. Partition signals use
-M1 to M6. The top's signals use M1 to M7, with M7 straps joining the
-partitions' M6 pins and the spine, and an M8 and M9 mesh fed from bumps.
+M2 to M5, and M6 holds only its supply straps, so that the top routes across
+the partitions on M6. The top's signals use M2 to M7, with M7 straps joining
+the partitions' M6 pins and the spine, and an M8 and M9 mesh, straps at the
+M7 pitch of 5.4 um, fed from bumps of each rail every 35 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6942dfe (26 December 2026). Later RTL changes
+need a reason from a report, a review or a failing test. At the freeze, the
+routed partition measures:
+
+.. list-table:: Sizes of the frozen design, routed (runs 18 and 27)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Partition core
+     - 268.27 x 170.64 um (45,778 um²), 64.3% utilization routed
+   * - Partition outline
+     - 272.59 x 174.96 um
+   * - Die outline
+     - 876.10 x 365.04 um (2.400:1), six partitions, 10.8 um spine, 11.664 um
+       channels, 30.7 um east strip
+
+The core follows from the cells at placement and 63% utilization; the die
+outline follows from that core, the spine, the channels and the east strip
+at 2.4:1.
 
 Latencies of the top
 --------------------

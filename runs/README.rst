@@ -278,6 +278,61 @@ that explains a row is named in its last column.
      - 0
      - 5,685
      - top_signoff.rst
+   * - 24
+     - xsm_top
+     - RTL 6942dfe: the ready into the load enables of free-running egress registers
+     - routed
+     - +6.7
+     - 0
+     - -18.3
+     - 0
+     - 0
+     - not read
+     - top_egress.rst
+   * - 25
+     - xsm_top
+     - as run 24, egress registers behind a clock gate that the ready does not reach (not kept)
+     - routed
+     - -2.3
+     - -10
+     - -19.9
+     - 0
+     - 0
+     - not read
+     - top_egress.rst
+   * - 26
+     - xsm_top
+     - run 24 with the port ECO: reference register chosen on extracted wires, the ready's hold padded
+     - routed
+     - -55.8
+     - -3,885
+     - +3.8
+     - 0
+     - 0
+     - 5,870
+     - top_egress.rst
+   * - 27
+     - xsm_top
+     - run 26 with the tap inputs at twice the spacing
+     - routed
+     - -55.8
+     - -3,859
+     - +3.8
+     - 0
+     - 0
+     - 5,852
+     - top_egress.rst
+   * - 28
+     - xsm_part
+     - run 18 at the RTL freeze, whole sign-off
+     - sign-off, PASS
+     - +2.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 15,080
+     - part_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup

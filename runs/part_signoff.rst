@@ -80,3 +80,17 @@ same layout ended in SIGNOFF PASS (run 21, 66 minutes, ``signoff/xsm_part.pass.t
    SIGNOFF PASS xsm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The macro timing and power rest on the SRAMs' typical-only views, so they are estimates.
+
+At the RTL freeze
+-----------------
+
+The freeze changed the partition's RTL only in simulation-only code: its assertions are
+now armed by the first reset, since the top's gate-level runs start the partition from
+random states (``top_signoff.rst``). Synthesis gave the same netlist, so the layout of run
+18 stands. A fourth whole run on it, with the RTL and bench of commit 6942dfe (run 28,
+77 minutes at four workers beside the top's flow runs), passed every check, the record
+of figures too, which matched ``signoff.csv`` (``signoff/xsm_part.pass.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS xsm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
