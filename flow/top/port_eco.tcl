@@ -1,4 +1,6 @@
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/spares.tcl
 set clock_tree_built 1
 load_stage {func shift} {slow fast}
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -50,6 +52,28 @@ foreach port [get_ports {tap_data* tap_valid*}] {
   incr spaced
 }
 puts "tap inputs routed again at twice the spacing: $spaced"
+# Spare groups sized at the spares stage held 2.1% of the placed cells; the clock trees,
+# hold repair and the ECOs then add about 17% to the top's cells, which left the spares at
+# 1.86% of the routed cells. Each group takes one more set of gates beside it, inputs on
+# the group's tie-low net, so that the spares hold over 2% of the cells at the end.
+set added 0
+foreach low [$block getInsts] {
+  if {![regexp {^(spare_[0-9]+)_tielo$} [$low getName] -> prefix]} continue
+  lassign [location $low] x y
+  set low_net [[$low findITerm L] getNet]
+  foreach gate $spare_gates {
+    set kind [string tolower [lindex [split $gate _] 0]]
+    set inst [place_spare ${prefix}_${kind}_eco $gate $x $y]
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} { $term connect $low_net }
+    }
+    $inst setDoNotTouch 1
+    incr added
+  }
+}
+puts "spare gates added to the groups: $added"
+global_connect
+
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
