@@ -333,6 +333,28 @@ that explains a row is named in its last column.
      - 0
      - 15,080
      - part_signoff.rst
+   * - 29
+     - xsm_top
+     - run 27, whole sign-off
+     - sign-off
+     - -56.4
+     - -3,867
+     - +5.0
+     - 0
+     - 0
+     - 5,852
+     - top_signoff.rst
+   * - 30
+     - xsm_top
+     - run 27 with one more gate set in each spare group
+     - routed
+     - -55.9
+     - -3,866
+     - +3.7
+     - 0
+     - 0
+     - 5,894
+     - top_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup
@@ -343,5 +365,5 @@ Pictures of the placed levels: ``xsm_part.placed.png`` (run 8), ``xsm_top.placed
 (run 10, the whole die, where top cells are too small to show) and
 ``xsm_top.placed.zoom.png`` (run 10, the east half of the spine and the east strip).
 Pictures of the routed levels: ``xsm_part.routed.png`` (run 18), ``xsm_top.routed.png``
-(run 19) and ``xsm_top.routed.zoom.png`` (run 19, the same window as the placed zoom, with
+(run 30) and ``xsm_top.routed.zoom.png`` (run 30, the same window as the placed zoom, with
 the top's M6 wires across the east partitions beside the spine).

@@ -62,3 +62,61 @@ The setup miss on ``context_tready`` is the RTL's (``top_routed.rst``). The unre
 ``control_tkeep`` bits and the crossings need entries in the top's configuration, and the
 assertions that fire in gatesim are in the partition's RTL, which the top's gate-level runs
 simulate from random and all-ones starts. These stand in ``signoff/pending``.
+
+Second whole run (run 29)
+-------------------------
+
+After the RTL freeze, the crossings and ``control_tkeep`` entries, the port ECO stage and
+the tap inputs' wider spacing (``top_egress.rst``), the routed top of run 27 went through a
+second whole run (123 minutes at four workers, beside other jobs; lines in
+``signoff/xsm_top.run29.txt``). Of 32 checks that apply, 30 passed, LVS and DRC with the
+partitions merged into the GDS, gatesim from random and all-ones starts, crossings,
+structure, electrical, clocks and mutants among them. The partition's own verdict was
+read as a PASS by ``levels``:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.056433 ns (at least 0), context_tready to u_context_builder.u_egress.skid_valid$_SDFFE_PP0P_/D; 76 of 20678 endpoints miss
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.3897 % (at most 2), 16.7 mV at u_part4 (422.712, 276.123)
+           fail drop/VSS: 2.7321 % (at most 2), 19.1 mV at u_part5 (706.968, 276.507)
+   SIGNOFF FAIL xsm_top (not signed off): 28 passed; failed: ir; open: slack
+
+The setup miss is the port window of ``top_egress.rst``. The drop fell from 5.8% and 6.0%
+with the wider M8 and M9 mesh, but stands over 2%. Its current file shows where: the check
+takes each partition's 134.1 mW at one node of each of its 32 supply pins, the node nearest
+the partition's centre (6.1 mA into each VDD pin of ``u_part0`` at x = 138.456 um, under
+1 mA anywhere else along the pin), so each partition's 0.19 A crosses its own 0.288 um M6
+pin metal into one M7 column. A copy of that analysis, run as a probe outside the project
+with the partitions' power alone, gave the same 2.39% on VDD, then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - VDD drop
+   * - as sign-off runs it
+     - 2.39%
+   * - M8 and M9 straps 2.0 um wide instead of 1.6
+     - 2.31%
+   * - M7 straps 1.0 um wide instead of 0.544
+     - 2.26%
+   * - V6 to V8 at a tenth of their resistance
+     - 2.20%
+   * - M7 to M9 at a tenth of their resistance
+     - 1.75%
+   * - the partitions' M6 pin metal at a tenth of its resistance
+     - 0.72%
+
+So the figure is the partition's own pin metal under a current that the partition draws
+along its whole pins, not at their middle. The partition's own check feeds those pins as
+ideal sources (0.67% at its sign-off). ``scripts/checks/top_ir.py`` takes the same
+feed points, the partitions' recorded power and the top's own cells' share, with the
+partitions' pins ideal: 0.13% on VDD and 0.15% on VSS on this layout, and 96.7% on the
+top fed at one point. The sign-off item stands as a ``tool:`` row in ``signoff/pending``.
+
+The project's spare-area check then read 1.86% of the routed top's cells, against 2%: the
+clock trees, hold repair and ECOs add about 17% to the cells after the spares stage. The
+port ECO stage now gives each of the 56 groups one more gate set (run 30, 2.56%), and a
+third whole run follows on that layout (run 31).
