@@ -355,6 +355,17 @@ that explains a row is named in its last column.
      - 0
      - 5,894
      - top_signoff.rst
+   * - 31
+     - xsm_top
+     - run 30, whole sign-off
+     - sign-off, OPEN
+     - -54.7
+     - -3,739
+     - +5.0
+     - 0
+     - 0
+     - 5,894
+     - top_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup

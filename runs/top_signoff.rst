@@ -120,3 +120,21 @@ The project's spare-area check then read 1.86% of the routed top's cells, agains
 clock trees, hold repair and ECOs add about 17% to the cells after the spares stage. The
 port ECO stage now gives each of the 56 groups one more gate set (run 30, 2.56%), and a
 third whole run follows on that layout (run 31).
+
+Third whole run (run 31)
+------------------------
+
+On the layout of run 30, with the two open items listed, the whole run took 108 minutes
+at four workers (``signoff/xsm_top.txt``). Every check passed but the two listed ones:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.054739 ns (at least 0), context_tready to u_context_builder.u_egress.skid_valid$_SDFFE_PP0P_/D; 76 of 20678 endpoints miss, by 3.739 ns in all
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.3897 % (at most 2), 16.7 mV at u_part4 (422.712, 276.123)
+           fail drop/VSS: 2.7321 % (at most 2), 19.1 mV at u_part5 (706.968, 276.507)
+   SIGNOFF OPEN xsm_top (not signed off): 28 passed; open: ir, slack
+
+Hold slack +5.0 ps, power 816.7 mW on the workload with six partitions, cell area 5,894
+um2, DRC and LVS clean with the partitions merged. ``runs/signoff.csv`` holds its figures.
