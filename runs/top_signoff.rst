@@ -69,7 +69,7 @@ Second whole run (run 29)
 After the RTL freeze, the crossings and ``control_tkeep`` entries, the port ECO stage and
 the tap inputs' wider spacing (``top_egress.rst``), the routed top of run 27 went through a
 second whole run (123 minutes at four workers, beside other jobs; lines in
-``signoff/xsm_top.run29.txt``). Of 32 checks that apply, 30 passed, LVS and DRC with the
+``signoff/xsm_top.run29.txt``). Of 30 checks that apply, 28 passed, LVS and DRC with the
 partitions merged into the GDS, gatesim from random and all-ones starts, crossings,
 structure, electrical, clocks and mutants among them. The partition's own verdict was
 read as a PASS by ``levels``:
