@@ -252,3 +252,8 @@ clean:
 FORCE:
 include test.mk
 include scripts/checks/checks.mk
+
+# revision B: patched source tree, its layout ECOs, and the hand-off views
+-include eco/eco.mk
+-include flow/revb.mk
+-include scripts/handoff/handoff.mk
