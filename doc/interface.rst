@@ -12,6 +12,16 @@ section "Data path arithmetic".
 All numbers are decimal unless written with ``0x``. Bit 0 is the least
 significant bit. Signed values are two's complement.
 
+The page describes the base design (revision A) and its metal-only respin,
+revision B. Both have the same ports. Revision B differs in three points,
+each marked "Revision B" where it is described:
+
+* the CFAR never flags bins 0, 1 and 1,023 (see "Context packets");
+* bit 8 of ``TOP_STATUS`` is a sticky record overflow flag (see "Record
+  overflow flag");
+* bit 19 of every context packet's state and event indicators carries that
+  flag.
+
 Top level ``xsm_top``
 ---------------------
 
@@ -169,7 +179,9 @@ must run during reset.
        reset. The six tap FIFOs are held in reset on both sides. Samples on
        ``tap_*`` are not accepted. ``control_tready`` and ``context_tvalid``
        are 0. Registers return to their reset values. Window memories keep
-       their contents but are not read.
+       their contents but are not read. Revision B: the three stage
+       registers of the record overflow flag have no reset and are cleared
+       by the partitions' reset (see "Record overflow flag")
    * - ``sample_rst_n`` low
      - Every ``sample_clk`` register is reset and the six tap FIFOs are held
        in reset on both sides. Samples on ``tap_*`` are not accepted. The
@@ -373,8 +385,8 @@ reported in one context packet, with or without records.
    * - 2
      - 31:0
      - State and event indicators. Bits 5:0 are the records of this scan
-       that were dropped (saturating at 63). Bit 19 is 0 in this revision.
-       Other bits are 0
+       that were dropped (saturating at 63). Bit 19 is 0 in revision A, and
+       the record overflow flag in revision B. Other bits are 0
    * - 3
      - 63:56
      - Averaging count minus 1
@@ -405,7 +417,21 @@ it adds one to the partition's ``DROPPED_RECORDS`` register, to the
 dropped-records field of its scan, and gives one pulse on the partition's
 ``record_overflow`` output. A scan of up to 32 records is delivered without
 loss when the six partitions scan together at an averaging count of 1 and
-``context_tready`` is always 1.
+``context_tready`` is always 1. The top of revision A leaves the pulses
+unconnected. In revision B they set the record overflow flag.
+
+Revision B: the CFAR never flags bins 0, 1 and 1,023, whatever their
+statistic, so no record carries these bins and none of them is counted as
+dropped. They are still training cells in the noise sums of their
+neighbours, exactly as in revision A (see the plan, section "CFAR"). Every
+other bin is flagged as in revision A.
+
+Revision B: bit 19 of beat 2 is the record overflow flag as it stands in the
+cycle in which beat 2 is built, that is taken from the context builder into
+the egress registers. It reports a record dropped by any partition since the
+last ``TOP_STATUS`` read, not only by this scan, and a scan's own drops can
+reach the flag after its packet has been built, since drop pulses trail the
+scan. Sending a context packet does not clear the flag.
 
 Egress order
 ~~~~~~~~~~~~
@@ -443,13 +469,76 @@ Top registers (stream ID 128)
      - ``TOP_STATUS``
      - read, clears on read
      - 0
-     - Bits 5:0: feed k lost a sample in its tap FIFO. Bit 8 is 0 in this
-       revision. Other bits are 0
+     - Bits 5:0: feed k lost a sample in its tap FIFO. Bit 8 is 0 in
+       revision A, and the record overflow flag in revision B. Other bits
+       are 0
 
 A read of ``TOP_STATUS`` returns the bits and clears them. A loss in the same
 cycle as the clearing read sets its bit again, so it is never missed. Writes
 to the top's registers, and reads of other addresses, have no effect and read
 0.
+
+Record overflow flag
+~~~~~~~~~~~~~~~~~~~~
+
+Revision B only. The flag is set by every ``record_overflow`` pulse of any
+partition, and is read as bit 8 of ``TOP_STATUS`` and as bit 19 of the state
+and event indicators of every context packet. Only a ``TOP_STATUS`` read and
+a core reset clear it. A read returns the flag as it was before the read and
+clears it, as for bits 5:0. A pulse due to set the flag on the edge that ends
+the cycle of the clearing read still sets it, so no drop is missed.
+
+The flag is reset to 0 by ``core_rst_n``, synchronously with the other
+``TOP_STATUS`` bits, and ``sample_rst_n`` alone leaves it as it is. The
+pulses reach it through three stage registers in the spine, one at each
+partition column, which have no reset. Every partition holds
+``record_overflow`` at 0 while it is in reset, so the stage registers hold 0
+from the third ``core_clk`` edge after the partitions enter reset, well within
+the minimum reset length, and the flag is 0 when the reset ends.
+
+Partitions k and k + 3 share column k. A pulse enters the stage register of
+its own column and moves one column east per cycle to the flag:
+
+.. list-table:: Latency of the flag, with the pulse on the partition's ``record_overflow`` in core cycle t
+   :header-rows: 1
+
+   * - Partition
+     - Column
+     - Stage registers
+     - Flag is 1 from cycle
+   * - 0
+     - 0
+     - 3
+     - t + 4
+   * - 1
+     - 1
+     - 2
+     - t + 3
+   * - 2
+     - 2
+     - 1
+     - t + 2
+   * - 3
+     - 0
+     - 3
+     - t + 4
+   * - 4
+     - 1
+     - 2
+     - t + 3
+   * - 5
+     - 2
+     - 1
+     - t + 2
+
+A cycle is counted from the rising ``core_clk`` edge that starts it, so the
+pulse is loaded into the partition's output register on edge t, and the flag
+register on edge t + 4, t + 3 or t + 2. A clearing read in the cycle before
+the flag is 1 returns bit 8 as it was and leaves the flag set. From the
+cycle in which the flag is 1, the next clearing read returns bit 8 as 1, and
+every beat 2 built up to and including the cycle of that read carries bit 19
+as 1. Pulses that arrive together, or overlap on their way, set the flag
+once.
 
 Partition level ``xsm_part``
 ----------------------------
@@ -714,3 +803,7 @@ Requests that meet
    * - ``TOP_STATUS``
      - Loss and clearing read in one cycle
      - The bit is set after the read
+   * - ``TOP_STATUS`` bit 8, revision B
+     - Record overflow pulse reaching the flag and clearing read in one
+       cycle
+     - The read returns the bit as it was, and the bit is set after the read
