@@ -522,6 +522,115 @@ def test_tap_word():
     assert word == 0xFFFF000280007FFF and xsm.split_tap_word(word) == (-1, 2, -32768, 32767)
 
 
+# revision b
+
+def dc_leakage_sums():
+    pxx, pyy = flat_sums()
+    for bin, level in ((0, 9000), (1, 9000), (1023, 9000), (2, 20000), (1022, 20000), (300, 5000)):
+        pxx[bin] = pyy[bin] = level
+    return pxx, pyy
+
+
+def test_revision_b_cfar_masks_dc_bins():
+    pxx, pyy = dc_leakage_sums()
+    base = xsm.cfar(pxx, pyy, 2, 64, 0)
+    respin = xsm.cfar(pxx, pyy, 2, 64, 0, revision="b")
+    assert {0, 1, 1023, 2, 1022, 300} <= {record.bin for record in base}
+    # the dc bins stay training cells, so every other record keeps its noise estimate
+    assert respin == [record for record in base if record.bin not in xsm.DC_BINS]
+    assert next(record for record in respin if record.bin == 2).noise > 1000
+    for guard in range(4):
+        assert len(xsm.cfar(pxx, pyy, guard, 0, 0)) == 1024
+        assert {record.bin for record in xsm.cfar(pxx, pyy, guard, 0, 0, revision="b")} == \
+            set(range(1024)) - set(xsm.DC_BINS)
+
+
+def test_revision_b_partition_records():
+    words = hann_words()
+    stream = tone_stream(512 * 3, [0, 2, 300, 1021], amplitude=3000, noise=100)
+    base = xsm.run_partition(stream, words, W=16, drain=True)
+    respin = xsm.run_partition(stream, words, W=16, drain=True, revision="b")
+    assert len(base.scans) == len(respin.scans) == 2
+    for scan_a, scan_b in zip(base.scans, respin.scans):
+        masked = [record for record in scan_a.records if record.bin in xsm.DC_BINS]
+        assert {record.bin for record in masked} == {0, 1}
+        assert scan_b.records == [record for record in scan_a.records if record.bin not in xsm.DC_BINS]
+        assert scan_b.flagged == scan_a.flagged - len(masked) and {2, 1021} <= {r.bin for r in scan_b.records}
+
+    # past the record store, the masked bins free room for later records
+    bins = [0] + list(range(3, 1024, 24))
+    stream = tone_stream(512 * 3, bins, amplitude=600, noise=50)
+    base = xsm.run_partition(stream, words, W=16, drain=True).scans[0]
+    respin = xsm.run_partition(stream, words, W=16, drain=True, revision="b").scans[0]
+    flagged = xsm.cfar(*base.sums[:2], 2, 64, 0, *base.sums[2:])
+    kept = [record for record in flagged if record.bin not in xsm.DC_BINS]
+    assert len(kept) < len(flagged) and len(kept) > 32
+    assert respin.records == kept[:32] and respin.dropped == base.dropped - (len(flagged) - len(kept))
+
+
+def test_revision_b_state_word():
+    interval = xsm.Interval([0, 1], count=2, shift=2, timestamp=1536)
+    record = xsm.Record(bin=700, noise=12, pxx=100, pyy=200, re=-1, im=5)
+    scan = xsm.Scan(interval, [record], flagged=70)
+    base = xsm.context_packet_beats(3, 17, scan, overflow=True)
+    respin = xsm.context_packet_beats(3, 17, scan, overflow=True, revision="b")
+    assert base[2] == 0x000800000000003F and respin[2] == 0x000800000008003F
+    assert base[:2] + base[3:] == respin[:2] + respin[3:]
+    assert xsm.context_packet_beats(3, 17, scan, revision="b") == base
+
+
+def test_revision_b_top_status():
+    top = xsm.TopRegisters("b")
+    top.record_overflow()
+    top.loss(2)
+    assert top.read(xsm.TOP_STATUS) == 0x104 and top.read(xsm.TOP_STATUS) == 0
+    # a pulse given after the read is the set that wins over the clear
+    top.record_overflow()
+    assert top.read(xsm.TOP_ID) == xsm.TOP_ID_VALUE and top.read(xsm.TOP_STATUS) == 0x100
+    base = xsm.TopRegisters()
+    base.record_overflow()
+    assert base.read(xsm.TOP_STATUS) == 0
+
+    decoder = xsm.ControlDecoder(16, revision="b")
+    decoder.top.record_overflow()
+    ack = decoder.process(xsm.control_packet_beats(128, 9, [(0, 1, 0), (0, 1, 0)]))
+    assert ack[2:] == [(1 << 32) | 0x100, 1 << 32]
+
+
+REVISION_B_TESTS = [test_revision_b_cfar_masks_dc_bins, test_revision_b_partition_records,
+                    test_revision_b_state_word, test_revision_b_top_status]
+
+
+def test_revision_b_tests_fail_without_the_switch():
+    def ignored(revision):
+        assert revision in xsm.REVISIONS
+        return False
+
+    switch = xsm._revision_b
+    xsm._revision_b = ignored
+    try:
+        passed = []
+        for test in REVISION_B_TESTS:
+            try:
+                test()
+            except AssertionError:
+                continue
+            passed.append(test.__name__)
+    finally:
+        xsm._revision_b = switch
+    assert not passed, f"pass with the revision ignored: {passed}"
+
+
+def test_unknown_revision_refused():
+    for call in (lambda: xsm.cfar(*flat_sums(), 2, 64, 0, revision="c"), lambda: xsm.TopRegisters("B"),
+                 lambda: xsm.ControlDecoder(16, revision=None)):
+        try:
+            call()
+        except ValueError:
+            continue
+        raise AssertionError("unknown revision taken")
+
+
 if __name__ == "__main__":
     tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

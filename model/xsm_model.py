@@ -26,23 +26,29 @@ Data path
     spectrum_store_words(bins, W) -> 256 words of 160 bits (polarization A store)
     delay_line_word(value, W) -> 64-bit FFT delay line word
     cfar_order() -> bins in scan order
-    cfar(pxx_sums, pyy_sums, guard, scale, floor, re_sums, im_sums) -> Records
+    cfar(pxx_sums, pyy_sums, guard, scale, floor, re_sums, im_sums, revision) -> Records
 
 Partition
     frame_pairs(stream) -> list of FramePair (every pair that is read)
     finished_pairs(complete_half_frames) -> range of pair indices out of the FFT
-    run_partition(stream, window_words, writes, W, ...) -> PartitionResult
+    run_partition(stream, window_words, writes, W, ..., revision) -> PartitionResult
 
 Records and results are the dataclasses Record, FramePair, RegisterWrite,
 Interval, Scan and PartitionResult.
 
 Packets and registers
-    context_packet_beats(partition, packet_count, scan) -> list of 64-bit ints
+    context_packet_beats(partition, packet_count, scan, overflow, revision) -> list of 64-bit ints
     scan_beats(scan) -> list of 65-bit ints (record port)
     control_packet_beats(stream_id, message_id, operations, cam, ...) -> beats
     acknowledgement_beats(packet_count, stream_id, cam, message_id, answers,
                           refused=False) -> beats
     PartitionRegisters, TopRegisters, ControlDecoder
+
+Revisions
+    "a" is the base design and the default of every call that takes a
+    revision. "b" is the metal-only respin: the CFAR never flags DC_BINS, and
+    the top's record overflow flag is TOP_STATUS bit 8 and bit 19 of the state
+    and event indicators.
 """
 
 import math
@@ -78,6 +84,12 @@ TOP_STATUS = 1
 TOP_ID_VALUE = 0x58534D54
 PART_ID_BASE = 0x58500000
 
+# revisions
+REVISIONS = ("a", "b")
+DC_BINS = (0, 1, 1023)
+OVERFLOW_STATUS_BIT = 8
+OVERFLOW_STATE_BIT = 19
+
 PACKAGE_PATH = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "rtl", "xsm_pkg.sv")
 
 _width_cache = {}
@@ -101,6 +113,12 @@ def word_width(package=None):
 
 def _width(W):
     return word_width() if W is None else W
+
+
+def _revision_b(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision!r} is not one of {REVISIONS}")
+    return revision == "b"
 
 
 def bitrev(value, bits):
@@ -381,11 +399,12 @@ def cfar_order():
     return [word + WORDS * lane for word in range(WORDS) for lane in range(LANES)]
 
 
-def cfar(pxx_sums, pyy_sums, guard, scale, floor, re_sums=None, im_sums=None):
+def cfar(pxx_sums, pyy_sums, guard, scale, floor, re_sums=None, im_sums=None, revision="a"):
     """Flagged bins of a finished average, as Records in scan order.
 
     pxx_sums and pyy_sums (and re_sums, im_sums for the record fields, 0 if
     omitted) are in bin order. guard, scale and floor are the register values.
+    Revision "b" never flags DC_BINS, which stay training cells as in "a".
     """
     pxx = np.asarray(pxx_sums, dtype=np.int64)
     pyy = np.asarray(pyy_sums, dtype=np.int64)
@@ -394,6 +413,8 @@ def cfar(pxx_sums, pyy_sums, guard, scale, floor, re_sums=None, im_sums=None):
     for k in range(guard + 1, guard + CFAR_TRAINING + 1):
         noise_sum += np.roll(statistic, k) + np.roll(statistic, -k)
     flagged = (statistic * 256 > noise_sum * scale) & (statistic > floor)
+    if _revision_b(revision):
+        flagged[list(DC_BINS)] = False
 
     records = []
     for bin in cfar_order():
@@ -532,15 +553,17 @@ def finished_pairs(complete_half_frames):
 
 
 def run_partition(stream, window_words, writes=(), W=None, average_count=1,
-                  cfar_scale=64, cfar_guard=2, cfar_floor=0, drain=False, keep_spectra=False):
+                  cfar_scale=64, cfar_guard=2, cfar_floor=0, drain=False, keep_spectra=False, revision="a"):
     """Model one partition over an accepted sample stream.
 
     window_words holds the 256 WINDOW words in force at the start, writes the
     RegisterWrite events, average_count and the CFAR values the register
     contents at the start. Every pair read but the last is processed, the last
-    one too with drain (as if more samples followed).
+    one too with drain (as if more samples followed). revision selects the
+    CFAR of revision "a" or "b".
     """
     W = _width(W)
+    _revision_b(revision)
     pairs = frame_pairs(stream)
     processed = len(pairs) if drain else max(0, len(pairs) - 1)
     writes = sorted(writes, key=lambda write: write.pair)
@@ -608,7 +631,7 @@ def run_partition(stream, window_words, writes=(), W=None, average_count=1,
             cfar_writes = [write for write in cfar_writes if write.pair > pair.ordinal]
             guard, threshold, floor = (cfar_registers[CFAR_GUARD], cfar_registers[CFAR_SCALE],
                                        cfar_registers[CFAR_FLOOR])
-            records = cfar(sums[0], sums[1], guard, threshold, floor, sums[2], sums[3])
+            records = cfar(sums[0], sums[1], guard, threshold, floor, sums[2], sums[3], revision)
             result.intervals.append(interval)
             result.scans.append(Scan(interval, records[:RECORD_STORE_DEPTH], len(records),
                                      guard, threshold, floor, sums))
@@ -640,15 +663,18 @@ def _scan_fields(scan):
     return ((scan.count - 1) << 56) | (scan.shift << 51) | (count << 45)
 
 
-def context_packet_beats(partition, packet_count, scan):
+def context_packet_beats(partition, packet_count, scan, overflow=False, revision="a"):
     """Context packet of one scan, as 64-bit beats.
 
     scan is any object with timestamp, count, shift, records and dropped.
+    overflow is the record overflow flag when beat 2 is built, sent in bit 19
+    by revision "b" only.
     """
     count = len(scan.records)
+    flag = 1 if _revision_b(revision) and overflow else 0
     beats = [(4 << 60) | (1 << 52) | ((packet_count & 0xF) << 48) | ((8 + 6 * count) << 32) | partition,
              scan.timestamp & MASK64,
-             (0x00080000 << 32) | min(scan.dropped, 63),
+             (0x00080000 << 32) | (flag << OVERFLOW_STATE_BIT) | min(scan.dropped, 63),
              _scan_fields(scan)]
     for record in scan.records:
         beats += _record_beats(record)
@@ -764,20 +790,34 @@ class PartitionRegisters:
 
 
 class TopRegisters:
-    """Register map of the top (stream ID 128)."""
+    """Register map of the top (stream ID 128).
 
-    def __init__(self):
+    In revision "b" a dropped record of any partition sets the record overflow
+    flag, TOP_STATUS bit 8. A loss or drop given after a read of TOP_STATUS is
+    set after it, as when both fall in one cycle.
+    """
+
+    def __init__(self, revision="a"):
+        self.revision = revision
         self.status = 0
+        self.overflow = False
+        _revision_b(revision)
 
     def loss(self, feed):
         self.status |= 1 << feed
+
+    def record_overflow(self):
+        """A record_overflow pulse of any partition."""
+        if _revision_b(self.revision):
+            self.overflow = True
 
     def read(self, address):
         address &= 0x3FF
         if address == TOP_ID:
             return TOP_ID_VALUE
         if address == TOP_STATUS:
-            value, self.status = self.status, 0
+            value = self.status | (int(self.overflow) << OVERFLOW_STATUS_BIT)
+            self.status, self.overflow = 0, False
             return value
         return 0
 
@@ -792,8 +832,8 @@ class ControlDecoder:
     TOP_STREAM = 128
     ALL_STREAM = 255
 
-    def __init__(self, W=None):
-        self.top = TopRegisters()
+    def __init__(self, W=None, revision="a"):
+        self.top = TopRegisters(revision)
         self.partitions = [PartitionRegisters(W) for _ in range(self.PARTITIONS)]
         self.acknowledgements = 0
 
