@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-sim equiv flat-timing sim-selftest equiv-stages
+.PHONY: scan-shift reset-sim equiv flat-timing flat-timing-selftest sim-selftest equiv-stages
 
 SIM_BUILD   := build/sim
 SIM_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -113,34 +113,71 @@ equiv: $(PART_NETLIST) $(TOP_NETLIST) $(EQUIV_BUILD)/xsm_part/in/done $(EQUIV_BU
 
 # Flat timing of the routed levels, one session for each mode and corner: the top netlist
 # with the partition netlist linked under it, and the partition's parasitics read into each
-# copy.
+# copy. Paths between registers are judged in the session, the ports afterwards against the
+# open items.
 FLAT_BUILD := $(SIM_BUILD)/flat_timing
 FLAT_SLOW_LIBS := $(FLOW_CELL_LIBS) $(MACRO_LIBS)
 FLAT_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_CELL_LIBS)) $(MACRO_LIBS)
 FLAT_PART_SPEF := build/xsm_part/final/xsm_part.spef
 FLAT_TOP_SPEF  := build/xsm_top/final/xsm_top.spef
+FLAT_PENDING   := signoff/pending
+FLAT_SCENES    := func.slow func.fast shift.slow shift.fast
 
-define flat_timing
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_$(3)_LIBS)" FLAT_THREADS=$(SIM_THREADS) \
+# mode, corner, library set, output folder, extra SDC
+define flat_session
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_$(3)_LIBS)" FLAT_THREADS=$(SIM_THREADS) \
 	  FLAT_PART_NETLIST=$(PART_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
 	  FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_SDC=flow/constraints/xsm_top.$(1).sdc FLAT_OUT=$(FLAT_BUILD)/$(1).$(2) \
-	  $(FLAT_TIMER) scripts/sim/flat_timing.tcl > $(FLAT_BUILD)/$(1).$(2).log 2>&1; rc=$$?; \
+	  FLAT_SDC=flow/constraints/xsm_top.$(1).sdc FLAT_EXTRA_SDC=$(5) FLAT_OUT=$(4)/$(1).$(2) \
+	  $(FLAT_TIMER) scripts/sim/flat_timing.tcl > $(4)/$(1).$(2).log 2>&1
+endef
+
+define flat_timing
+	@$(call flat_session,$(1),$(2),$(3),$(FLAT_BUILD)); rc=$$?; \
 	  grep -h 'WNS' $(FLAT_BUILD)/$(1).$(2).wns.rpt 2>/dev/null || tail -5 $(FLAT_BUILD)/$(1).$(2).log; \
 	  { [ $$rc -eq 0 ] && awk '$$5 < 0 || $$9 < 0 { exit 1 } END { exit NR != 1 }' $(FLAT_BUILD)/$(1).$(2).wns.rpt; } || \
 	  echo "$(1) $(2)" >> $(FLAT_BUILD)/failed
 endef
 
+flat_routed = [ "$(call last_stage,xsm_part) $(call last_stage,xsm_top)" = "final final" ] || \
+  { echo "flat timing needs both levels routed"; exit 1; }
+
 flat-timing: $(PART_NETLIST) $(TOP_NETLIST) $(FLAT_PART_SPEF) $(FLAT_TOP_SPEF)
-	@[ "$(call last_stage,xsm_part) $(call last_stage,xsm_top)" = "final final" ] || \
-	  { echo "flat timing needs both levels routed"; exit 1; }
+	@$(flat_routed)
 	@mkdir -p $(FLAT_BUILD)
-	@rm -f $(FLAT_BUILD)/*.wns.rpt $(FLAT_BUILD)/failed
+	@rm -f $(FLAT_BUILD)/*.wns.rpt $(FLAT_BUILD)/*.ports.rpt $(FLAT_BUILD)/failed
 	$(call flat_timing,func,slow,SLOW)
 	$(call flat_timing,func,fast,FAST)
 	$(call flat_timing,shift,slow,SLOW)
 	$(call flat_timing,shift,fast,FAST)
+	@python3 scripts/sim/flat_ports.py --pending $(FLAT_PENDING) $(foreach scene,$(FLAT_SCENES),$(FLAT_BUILD)/$(scene).ports.rpt) \
+	  > $(FLAT_BUILD)/ports.txt 2>&1 || echo "ports" >> $(FLAT_BUILD)/failed; \
+	  grep -v ' reference ' $(FLAT_BUILD)/ports.txt
 	@if [ -s $(FLAT_BUILD)/failed ]; then echo "flat timing failed in:" $$(cat $(FLAT_BUILD)/failed); exit 1; fi
+
+# The port judgement must fail on a budget tightened past what the layout meets, and must
+# list the same miss once the open items name it. One session at the slow corner serves both.
+FLAT_CASES := tests/cases/flat_timing
+FLAT_SELFTEST := $(SIM_BUILD)/selftest/flat_timing
+
+flat-timing-selftest: $(PART_NETLIST) $(TOP_NETLIST) $(FLAT_PART_SPEF) $(FLAT_TOP_SPEF)
+	@$(flat_routed)
+	@mkdir -p $(FLAT_SELFTEST)
+	@rm -f $(FLAT_SELFTEST)/func.slow.ports.rpt
+	@$(call flat_session,func,slow,SLOW,$(FLAT_SELFTEST),$(FLAT_CASES)/tight_budget.sdc); \
+	  grep -q '^control_tvalid .* setup ' $(FLAT_SELFTEST)/func.slow.ports.rpt || \
+	  { echo "the session with the tightened budget wrote no port report"; tail -5 $(FLAT_SELFTEST)/func.slow.log; exit 1; }
+	@echo "-- port judgement with the control_tvalid budget tightened"
+	@if python3 scripts/sim/flat_ports.py --pending $(FLAT_PENDING) $(FLAT_SELFTEST)/func.slow.ports.rpt \
+	  > $(FLAT_SELFTEST)/tight.txt 2>&1; then echo "passed, but must fail: see $(FLAT_SELFTEST)/tight.txt"; exit 1; fi
+	@grep 'setup control_tvalid: .* FAIL ' $(FLAT_SELFTEST)/tight.txt || \
+	  { echo "failed, but not on control_tvalid: see $(FLAT_SELFTEST)/tight.txt"; exit 1; }
+	@echo "-- the same miss with an open item that names it"
+	@python3 scripts/sim/flat_ports.py --pending $(FLAT_PENDING) --pending $(FLAT_CASES)/pending \
+	  $(FLAT_SELFTEST)/func.slow.ports.rpt > $(FLAT_SELFTEST)/listed.txt 2>&1; \
+	  grep 'setup control_tvalid: .* LISTED ' $(FLAT_SELFTEST)/listed.txt || \
+	  { echo "not listed: see $(FLAT_SELFTEST)/listed.txt"; exit 1; }
+	@echo "the port judgement failed on the tightened budget and listed it once named"
 
 # Each check must fail on a netlist copy with a known fault. The copies are made from the
 # partition's last netlist.
