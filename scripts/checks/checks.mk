@@ -103,3 +103,43 @@ ir-selftest:
 	@echo "== top_ir.py"
 	@$(CHECK_PYTHON) scripts/checks/expect.py --fail "ir drop VDD" -- \
 	  $(call top_ir_check,$(call check_def,xsm_top,final),$(CHECK_CASES)/ir_one_bump.toml,$(CHECK_OUT)/selftest/ir,VDD)
+
+# Revision B is metal-only, so its merged GDS must equal the base's on every layer below M1.
+.PHONY: xor xor-selftest
+XOR_OUT      := build/xor
+XOR_THREADS  ?= 4
+REV_A_GDS    ?= build/xsm_top/final/xsm_top.gds
+REV_B_GDS    ?= build/xsm_top_b/final/xsm_top.gds
+XOR_CASE_GDS ?= build/xsm_part/final/xsm_part.gds
+XOR_LAYERS   ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
+xor_check = $(CHECK_PYTHON) scripts/checks/xor.py $(1) $(2) --layers $(3) --tech-lef $(TECH_LEF) --threads $(XOR_THREADS)
+
+xor:
+	@mkdir -p $(XOR_OUT)
+	@$(call xor_check,$(REV_A_GDS),$(REV_B_GDS),$(XOR_LAYERS)) > $(XOR_OUT)/xor.rpt 2>&1; rc=$$?; \
+	cat $(XOR_OUT)/xor.rpt; exit $$rc
+
+# The bad GDS is the base partition's with one cell moved and one swapped to the L
+# threshold, which shows on the LVT layer alone.
+xor-selftest:
+	@mkdir -p $(XOR_OUT)/selftest
+	@echo "== xor.py, a missing file"
+	@$(CHECK_PYTHON) scripts/checks/expect.py --fail files -- \
+	  $(call xor_check,$(XOR_CASE_GDS),$(XOR_OUT)/selftest/missing.gds,$(XOR_LAYERS))
+	@echo "== xor.py, no layer below M1"
+	@$(CHECK_PYTHON) scripts/checks/expect.py --fail "layer map" -- \
+	  $(call xor_check,$(XOR_CASE_GDS),$(XOR_CASE_GDS),$(CHECK_CASES)/xor_no_layers.lyp)
+	@echo "== xor.py, different top cells"
+	@$(CHECK_PYTHON) scripts/checks/expect.py --fail "top cells" -- \
+	  $(call xor_check,$(XOR_CASE_GDS),$(REV_A_GDS),$(XOR_LAYERS))
+	@echo "== xor.py, a cell moved and another swapped"
+	@$(CHECK_PYTHON) $(CHECK_CASES)/xor_bad_gds.py $(XOR_CASE_GDS) $(XOR_OUT)/selftest/xsm_part.gds
+	@$(CHECK_PYTHON) scripts/checks/expect.py --fail "xor Gate 7/0" --fail "xor Active 11/0" --fail "xor V0 18/0" \
+	  --fail "xor LVT 98/0" -- \
+	  $(call xor_check,$(XOR_CASE_GDS),$(XOR_OUT)/selftest/xsm_part.gds,$(XOR_LAYERS))
+	@echo "== xor.py, the base against itself"
+	@$(call xor_check,$(XOR_CASE_GDS),$(XOR_CASE_GDS),$(XOR_LAYERS)) > $(XOR_OUT)/selftest/same.rpt 2>&1; rc=$$?; \
+	grep " FAIL$$" $(XOR_OUT)/selftest/same.rpt; \
+	if [ $$rc -ne 0 ] || [ $$(grep -c "xor .* PASS$$" $(XOR_OUT)/selftest/same.rpt) -eq 0 ]; then \
+	  echo "selftest: the XOR of the base against itself did not pass, see $(XOR_OUT)/selftest/same.rpt"; exit 1; fi; \
+	echo "selftest: $$(grep -c "xor .* PASS$$" $(XOR_OUT)/selftest/same.rpt) layers equal, exit 0"
