@@ -1,0 +1,176 @@
+source flow/setup.tcl
+source flow/scan.tcl
+source flow/figures.tcl
+source flow/spare_eco.tcl
+set clock_tree_built 1
+load_stage {func shift} {slow fast}
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+set block [ord::get_db_block]
+set out $::env(STAGE_OUT)
+global_route -start_incremental
+
+# partition columns, west to east
+set columns {}
+set pin_ys {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "xsm_part"} continue
+  set term [$inst findITerm record_overflow]
+  if {[$term getNet] eq "NULL"} {
+    $term connect [odb::dbNet_create $block revb_[$inst getName]_record_overflow]
+  }
+  lassign [pin_location $term] x y
+  dict lappend columns [format %.3f $x] $term
+  lappend pin_ys $y
+}
+set column_xs [lsort -real [dict keys $columns]]
+if {[llength $column_xs] != 3} { error "record_overflow pins stand in [llength $column_xs] columns" }
+set spine_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+set ends {}
+
+# Stage registers, one at each column. The flops hold the true value and give its
+# complement, so column k takes NAND(not column k-1, NOR(its two pulses)). The complement
+# crosses the 285 um to the next column on buffers: one beside the flop, whose QN is weak,
+# and one halfway. Longer segments are faster here, since a BUFx2 at the slow corner costs
+# more in its own delay than in its wire; at 145 um the slew still meets 320 ps. The
+# carry nets keep twice the spacing, which lowers their load.
+create_ndr -name revb_carry -spacing {M2:M7 *2}
+set carry ""
+foreach x $column_xs index {0 1 2} {
+  set pulses [lmap term [dict get $columns $x] { $term getNet }]
+  if {[llength $pulses] != 2} { error "column $index has [llength $pulses] partitions" }
+  set none [eco_gate NOR2x1 $x $spine_y column${index}_none [list A [lindex $pulses 0] B [lindex $pulses 1]]]
+  if {$carry eq ""} {
+    set data [eco_gate INVx1 $x $spine_y column${index}_d [list A $none]]
+  } else {
+    set far [eco_repeat $carry $carry_from [list $x $spine_y] 150.0 column${index}_carry]
+    foreach net [$block getNets] {
+      if {[string match revb_column${index}_carry_* [$net getName]]} { assign_ndr -ndr revb_carry -net [$net getName] }
+    }
+    set data [eco_gate NAND2x1 $x $spine_y column${index}_d [list A $far B $none]]
+  }
+  set stage [eco_flop $x $spine_y $data]
+  lappend ends [$stage findITerm D]
+  set carry [eco_pin_net $stage QN]
+  set carry_from [location $stage]
+}
+set column_last_n $carry
+
+# The lost bits' data gates take the reset and the keep term (not the clearing read), as
+# the flag does. The reset is the shared input whose source is the reset synchronizer.
+proc source_cell {net} {
+  while 1 {
+    set inst [[eco_driver $net] getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return $inst }
+    set net [eco_pin_net $inst A]
+  }
+}
+set shared {}
+set lost_xs {}
+set lost_ys {}
+foreach bit {0 1 2 3 4 5} {
+  set lost [eco_register u_top_registers.lost\[$bit\]]
+  lassign [location $lost] x y
+  lappend lost_xs $x
+  lappend lost_ys $y
+  set gate [[eco_driver [eco_pin_net $lost D]] getInst]
+  if {![string match AO32* [[$gate getMaster] getName]]} {
+    error "lost\[$bit\] has [[$gate getMaster] getName] at its data input"
+  }
+  set inputs [lsort -unique [lmap term [$gate getITerms] {
+    if {![$term isInputSignal]} continue
+    [$term getNet] getName
+  }]]
+  if {$bit == 0} {
+    set shared $inputs
+  } else {
+    set shared [lmap name $shared { if {$name ni $inputs} continue; set name }]
+  }
+}
+set reset_flop [eco_register u_reset.east_reset_n]
+set keep [lmap name $shared {
+  if {[source_cell [$block findNet $name]] eq $reset_flop} continue
+  set name
+}]
+if {[llength $keep] != 1} { error "the lost bits share [llength $keep] terms besides the reset: $keep" }
+set in_reset [eco_pin_net $reset_flop QN]
+
+# The keep term is NAND(address 1, read strobe), both of which arrive late in the cycle.
+# The flag and the status bit each take a copy of it beside them, from the same two nets,
+# so that the lost bits' keep net carries no more load.
+set keep_gate [[eco_driver [$block findNet [lindex $keep 0]]] getInst]
+if {![string match NAND2* [[$keep_gate getMaster] getName]]} {
+  error "the keep term comes from [[$keep_gate getMaster] getName]"
+}
+set read_terms [lmap term [$keep_gate getITerms] { if {![$term isInputSignal]} continue; $term getNet }]
+
+# sticky flag: not reset, and flag and not cleared, or column 2
+set flag_x [expr {([tcl::mathfunc::min {*}$lost_xs] + [tcl::mathfunc::max {*}$lost_xs]) / 2}]
+set flag_y [expr {([tcl::mathfunc::min {*}$lost_ys] + [tcl::mathfunc::max {*}$lost_ys]) / 2}]
+set flag [eco_take SDFHx1_ASAP7_75t_R $flag_x $flag_y]
+set flag_n [eco_pin_net $flag QN]
+lassign [location $flag] flag_x flag_y
+set keep_flag [eco_gate NAND2x1 $flag_x $flag_y flag_keep [list A [lindex $read_terms 0] B [lindex $read_terms 1]]]
+set held [eco_gate NOR2x1 $flag_x $flag_y flag_held [list A $flag_n B $in_reset]]
+set arriving [eco_gate NOR2x1 $flag_x $flag_y flag_arriving [list A $column_last_n B $in_reset]]
+set next_n [eco_gate AOI22x1 $flag_x $flag_y flag_d_n [list A1 $keep_flag A2 $held B1 $arriving B2 $arriving]]
+set next [eco_gate INVx1 $flag_x $flag_y flag_d [list A $next_n]]
+eco_move [$flag findITerm D] $next
+lappend ends [$flag findITerm D]
+
+# TOP_STATUS bit 8: the answer register's bit also takes the flag on the clearing read.
+# The flag joins the OR input of its AND-OR gate, away from the late read strobe.
+set answer [eco_register u_control_decoder.queue_write_data\[8\]]
+set answer_gate [[eco_driver [eco_pin_net $answer D]] getInst]
+if {![string match AO21* [[$answer_gate getMaster] getName]]} {
+  error "the answer bit comes from [[$answer_gate getMaster] getName]"
+}
+lassign [location $answer_gate] x y
+set keep_status [eco_gate NAND2x1 $x $y status_keep [list A [lindex $read_terms 0] B [lindex $read_terms 1]]]
+set other [eco_pin_net $answer_gate B]
+set other_n [eco_gate INVx1 $x $y status_other_n [list A $other]]
+set merged [eco_gate OAI22x1 $x $y status_other [list A1 $other_n A2 $other_n B1 $keep_status B2 $flag_n]]
+eco_move [$answer_gate findITerm B] $merged
+lappend ends [$answer_gate findITerm B]
+
+# Context beat 2, bit 19: the flag joins the egress data where the builder's own beats
+# pass (not from the acknowledgements or the records, header beat 2) and the skid
+# register is empty, which feeds the skid and the output register alike.
+set skid [eco_register u_context_builder.u_egress.skid_data\[19\]]
+lassign [location $skid] x y
+set egress_data [eco_pin_net $skid D]
+set egress_loads [lmap term [$egress_data getITerms] { if {![$term isInputSignal]} continue; set term }]
+set from_ack_n [eco_pin_net [eco_register u_context_builder.from_ack] QN]
+set from_records_n [eco_pin_net [eco_register u_context_builder.from_records] QN]
+set beat0_n [eco_pin_net [eco_register u_context_builder.header_beat\[0\]] QN]
+set beat1_n [eco_pin_net [eco_register u_context_builder.header_beat\[1\]] QN]
+set skid_empty [eco_pin_net [eco_register u_context_builder.u_egress.skid_valid] QN]
+set flag_east [eco_repeat $flag_n [list $flag_x $flag_y] [list $x $y] 75.0 flag_east]
+set other_source [eco_gate NAND2x1 $x $y beat_other_source [list A $from_ack_n B $from_records_n]]
+set odd_or_held [eco_gate NAND2x1 $x $y beat_odd_or_held [list A $beat0_n B $skid_empty]]
+set beat_flag [eco_gate NOR2x1 $x $y beat2_flag [list A $beat1_n B $flag_east]]
+set own_even [eco_gate NOR2x1 $x $y beat_own_even [list A $other_source B $odd_or_held]]
+set bit19_n [eco_gate AOI22x1 $x $y egress_bit19_n [list A1 $egress_data A2 $egress_data B1 $beat_flag B2 $own_even]]
+set bit19 [eco_gate INVx1 $x $y egress_bit19 [list A $bit19_n]]
+foreach term $egress_loads {
+  eco_move $term $bit19
+  lappend ends $term
+}
+eco_save connect
+
+# route the changed nets again
+eco_unroute $out/nets.rpt
+global_route -end_incremental
+eco_save global_route
+detailed_route {*}$route_args -bridge_antennas -output_drc $out/drc.rpt
+check_wiring
+
+# timing on the final wires
+extract_parasitics
+write_spef $out/revb.spef
+read_spef $out/revb.spef
+report_scene_figures $out/timing.rpt
+eco_report $out/ends.rpt [lmap term $ends { sta::db_to_sta_pin $term }]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+save_stage 1
