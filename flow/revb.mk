@@ -12,6 +12,11 @@ BASE_BUILD := build/$(LEVEL)
 REVB_BUILD := build/$(LEVEL)_b
 REVB_TREE  := build/revb/tree
 
+# The tree is made again only when it is missing or older than an RTL patch, since benches of
+# revision B may be reading it.
+REVB_TREE_STALE := $(if $(wildcard $(REVB_TREE)/$(RTL_PACKAGE)),$(shell find eco/revb/rtl -name '*.patch' -newer $(REVB_TREE)/$(RTL_PACKAGE)),missing)
+REVB_TREE_DEP   := $(if $(REVB_TREE_STALE),revb-tree)
+
 # the same file order as the base: the package first, then every module by name
 revb_sources = $(REVB_TREE)/$(RTL_PACKAGE) $(filter-out $(REVB_TREE)/$(RTL_PACKAGE),$(sort $(wildcard $(REVB_TREE)/rtl/*.sv)))
 
@@ -31,7 +36,7 @@ $(REVB_BUILD)/%: BUILD := $(REVB_BUILD)
 $(REVB_BUILD)/%: export FLOW_PART_VIEWS := $(REVB_PART_VIEWS)
 
 # synthesis, with the base's script and settings
-$(REVB_BUILD)/synth/inputs.sha256: revb-tree FORCE
+$(REVB_BUILD)/synth/inputs.sha256: $(REVB_TREE_DEP) FORCE
 	$(call hash_inputs,$(revb_sources) tools/synth.tcl tools/tools.mk $(SDC_FUNC),$(SYNTH_LIBS) $(SYNTH_LEFS) $(DONT_USE) $(KEEP_UNITS) $(BLACKBOX))
 
 $(REVB_BUILD)/synth/done: $(REVB_BUILD)/synth/inputs.sha256
@@ -111,7 +116,7 @@ define revb_equiv
 	  echo "exit $$rc"; exit $$rc
 endef
 
-equiv-revb: revb-tree
+equiv-revb: $(REVB_TREE_DEP)
 	$(call revb_equiv,xsm_part)
 	$(call revb_equiv,xsm_top)
 
