@@ -24,13 +24,42 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: their M6 supply pins meet the M7 straps above them
+# partitions: M7 straps of their own, placed relative to each instance, so that all six meet
+# the top alike. A VDD and VSS pair straddles each partition's centre line, where the current
+# of each M6 pin is taken up, and vias stand at every crossing with the pins. At the die's
+# pitch the straps fell at a different offset over each column, and the current of the middle
+# columns ran up to 2.7 um along the pins to the nearest stack.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells xsm_part \
-  -orient {R0 MX} -halo {0.54 0.54 0.54 0.54} -grid_over_boundary
+  -orient {R0 MX} -halo {0 0 0 0} -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# each partition's centre line lies between a VSS and a VDD strap of its own grid
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "xsm_part"} continue
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set sides {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} continue
+        if {[$shape yMin] >= [$box yMax] || [$shape yMax] <= [$box yMin]} continue
+        if {[$shape xMax] <= $centre && $centre - [$shape xMax] < [dbu 0.5]} { dict set sides $net left }
+        if {[$shape xMin] >= $centre && [$shape xMin] - $centre < [dbu 0.5]} { dict set sides $net right }
+      }
+    }
+  }
+  if {[dict size $sides] != 2 || [dict get $sides VDD] eq [dict get $sides VSS]} {
+    error "[$inst getName]: no VDD and VSS strap pair across the centre line ($sides)"
+  }
+  puts "[$inst getName]: centre [microns $centre] um between straps ($sides)"
+}
 
 save_stage
