@@ -29,12 +29,36 @@ proc port_hold_ends {} {
   return $ends
 }
 global_route -start_incremental
+
+# Hold cells that earlier stages put in front of single registers on the ready's paths
+# come out first, so that the repair below pads those ends once, to its margin. Run 32
+# kept 24 ps of hold at FF behind two such cells and 28 ps on the port's own wire, and
+# missed setup by 87 ps.
+set block [ord::get_db_block]
+set trimmed {}
+foreach path [find_timing_paths -from [get_ports context_tready] -path_delay max -group_path_count 400 -slack_max 0] {
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    if {![string match hold* $name] || $name in $trimmed} continue
+    set output [[$block findInst $name] findITerm Y]
+    if {[llength [[$output getNet] getITerms]] != 2} continue
+    lappend trimmed $name
+  }
+}
+puts "hold cells taken off the ready's single ends: [llength $trimmed]"
+if {[llength $trimmed]} { remove_buffers {*}$trimmed }
+
 set ends [port_hold_ends]
 puts "hold ends from input ports: [llength $ends]"
 if {[llength $ends]} {
   repair_timing -hold -hold_margin 3 -allow_setup_violations -hold_missed_only
 }
 puts "hold ends from input ports after repair: [llength [port_hold_ends]]"
+
+# the ready's fan-out behind the padding is sized again for setup, hold kept at its margin
+repair_timing -setup -setup_margin 0 -hold_margin 3
+puts "hold ends from input ports after setup repair: [llength [port_hold_ends]]"
 
 # Slew at the tap inputs. Each tap input crosses its partition to the tap FIFO in the
 # spine, about 180 um, and only the budgets' BUFx4 drives it, since no cell fits beside a
