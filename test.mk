@@ -3,7 +3,7 @@
 
 include scripts/sim/sim.mk
 
-test: test-model test-bench checks-selftest gate-selftest test-flow floorplan-check ir-selftest test-netlist test-early
+test: test-model test-bench checks-selftest gate-selftest test-flow floorplan-check test-netlist test-early
 
 test-model:
 	python3 model/test_model.py

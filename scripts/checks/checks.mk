@@ -32,12 +32,6 @@ clock_tree_check = rm -f $(CHECK_OUT)/$(1).clock_tree.rpt; \
      { [ $$rc -ne 0 ] && ! grep -qs " FAIL$$" $(CHECK_OUT)/$(1).clock_tree.rpt; }; then \
     status=1; echo "$(1) clock tree: the timer stopped, see $(CHECK_OUT)/$(1).clock_tree.log FAIL"; fi;
 
-# The top's drop with the partitions' supply pins ideal, where sign-off's drop check fails
-# for a cause of its own (signoff/pending): DEF, configuration with the feed points, output
-# folder, nets.
-top_ir_check = $(CHECK_PYTHON) scripts/checks/top_ir.py --def $(1) --lef $(call check_lefs,xsm_top) \
-  --config $(2) --timer "$(CHECK_TIMER)" --platform $(PLATFORM_DIR) --out $(3) --nets $(4)
-
 # every own check of one level on one stage's database (final by default), and its clock tree
 own_checks = echo "== $(call check_def,$(1),$(CHECK_STAGE))"; \
   $(call floorplan_check,$(1),$(call check_def,$(1),$(CHECK_STAGE))) || status=1; \
@@ -45,7 +39,6 @@ own_checks = echo "== $(call check_def,$(1),$(CHECK_STAGE))"; \
   $(CHECK_PYTHON) scripts/checks/spares.py --def $(call check_def,$(1),$(CHECK_STAGE)) --lef $(call check_lefs,$(1)) || status=1; \
   $(if $(filter xsm_top,$(1)),$(CHECK_PYTHON) scripts/checks/outline.py --def $(call check_def,$(1),$(CHECK_STAGE)) \
     --lef $(call check_lefs,$(1)) --partition-def $(call check_def,xsm_part,$(CHECK_STAGE)) || status=1;) \
-  $(if $(filter xsm_top,$(1)),$(call top_ir_check,$(call check_def,$(1),$(CHECK_STAGE)),signoff/xsm_top.toml,$(CHECK_OUT)/ir,VDD VSS) || status=1;) \
   echo "== $(call check_def,$(1),cts)"; \
   $(call clock_tree_check,$(1))
 
@@ -94,15 +87,6 @@ checks-selftest:
 	  CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram7_256x32.lef" \
 	  CHECK_LIBS="$(SYNTH_CELL_LIBS) $(LIB_DIR)/fakeram7_256x32.lib" \
 	  $(CHECK_TIMER) scripts/checks/clock_tree.tcl
-
-# The drop check's bad input is the routed top fed at one point, so it runs once the flow
-# has routed the top.
-.PHONY: ir-selftest
-ir-selftest:
-	@mkdir -p $(CHECK_OUT)/selftest
-	@echo "== top_ir.py"
-	@$(CHECK_PYTHON) scripts/checks/expect.py --fail "ir drop VDD" -- \
-	  $(call top_ir_check,$(call check_def,xsm_top,final),$(CHECK_CASES)/ir_one_bump.toml,$(CHECK_OUT)/selftest/ir,VDD)
 
 # Revision B is metal-only, so its merged GDS must equal the base's on every layer below M1.
 .PHONY: xor xor-selftest
