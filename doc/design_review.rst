@@ -8,6 +8,11 @@ second review's cases are SR-1 to SR-5. The table gives the fix now in the
 specification and the test or run that covers it, with its state at the
 commit of this file.
 
+Two later sets follow the first table. CF-1 to CF-4 came from reading the
+routed top's run records and pictures at closure. CR-1 to CR-9 came from a
+third review of the clock, port budget and power plan before a new top
+clock was built, again by a reader with only the requirements and the plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -139,3 +144,117 @@ commit of this file.
      - The partition has a ``sample_restart`` input, qualified by
        ``sample_valid``, set after a reset or a loss
      - Bench run ``resets``: a sample reset in mid half-frame
+
+.. list-table:: Closure findings and the clock review
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CF-1
+     - The top's clock is a stock tree across the 876 um die: 243 to 260 ps
+       at SS from the clock pin to the partitions' clock pins, and the top's
+       registers at about 500 ps. The spread of that depth closes the
+       ``context_tready`` window
+     - serious
+     - Derived in the plan ("Port budgets"): the top's registers must reach
+       their clock within about 364 ps at SS. A root buffer at the pin, a
+       longer buffer distance and a trunk of placed BUFx24 stages were tried
+       (runs/top_clock.rst) and none came under the stock tree. Still open
+     - Run records of runs 32 to 35; the miss stands in the open items
+   * - CF-2
+     - The drop check's worst nodes sat at the centres of columns 1 and 2,
+       where the M7 straps at the die's pitch fell up to 2.7 um from the
+       point that takes each pin's current
+     - serious
+     - M7 straps placed relative to each partition, a VSS and VDD pair on
+       either side of its centre line, vias at every pin crossing (plan,
+       "Power")
+     - Sign-off's drop check on the rebuilt top (runs/top_clock.rst)
+   * - CF-3
+     - The planned size was not corrected: 85,650 cells a partition against
+       about 50,000
+     - minor
+     - Plan, "Sizing parameter": size per unit at ``WORD_WIDTH`` 12; the
+       units that do not follow the width hold 57,316 cells
+     - Synthesis and placement reports named there
+   * - CF-4
+     - Flat timing reported the ports but did not judge them
+     - minor
+     - Flat timing times every port against its budget, counted from the
+       top's own registers, and fails on a miss that no open item names
+     - ``make flat-timing`` and ``flat-timing-selftest`` (a tightened
+       budget fails)
+   * - CR-1
+     - The plan's spreads (0.157 and 0.090 per ps of SS insertion) exceed
+       what 5% derates give (0.10 and 0.065). The excess, about 29 ps at SS,
+       is the nominal offset of the ready's ends from the reference and does
+       not shrink with insertion, so the insertion target is about 303 ps,
+       not 364 ps
+     - serious
+     - Accepted: the target in the plan is the looser bound, and the
+       stricter one makes the partition's own tree the first lever. The
+       ends' offset is a lever of its own
+     - Not built: the miss stands in the open items
+   * - CR-2
+     - Hold between the top's and the partitions' registers has no minimum
+       budget at the partition's ports, and the two trees scale differently
+       from SS to FF
+     - serious
+     - The partition's ports keep a minimum input and output delay of 0
+       against its mean arrival (its SDC); flat timing judges hold across
+       the boundary at both corners
+     - Flat timing: hold +5.3 ps between registers at FF
+   * - CR-3
+     - The trunk's arms are 300 and 269 um, not 285, and the first 175 um
+       cross a partition where no buffer can stand
+     - minor
+     - Noted in the trunk record; the hand-built trunk drove that stretch
+       from a buffer at the pin
+     - runs/top_clock.rst
+   * - CR-4
+     - The sum-of-slacks identity leaves out the data path's own derate
+     - minor
+     - The figures in the plan come from the timer, which derates data
+       paths too; the identity is a model only
+     - None needed
+   * - CR-5
+     - The outputs' hold at FF was not given, so moving the ready's ends
+       earlier could not be judged
+     - minor
+     - Flat timing reports it: +26.7 ps at FF on the routed top of run 30
+     - Flat timing port report
+   * - CR-6
+     - Straps placed by instance fix a lumped-current model, not a real drop:
+       each pin's current spreads over about 50 crossings
+     - minor
+     - Accepted as stated. The check's model is the sign-off command's, and
+       the instance-relative straps give every partition the same
+       connection under it
+     - Sign-off's drop check
+   * - CR-7
+     - The 35 um bump pitch is 6.48 mesh pitches, so every other bump lands
+       off its rail's strap
+     - minor
+     - None: each bump is a feed point on the M9 strap of its own net in
+       the sign-off configuration
+     - Sign-off's grid and drop checks
+   * - CR-8
+     - The power range's arithmetic: 189 − 118 + 60 + 21.3 is 152 mW, not
+       130 mW
+     - minor
+     - None needed for sign-off, which measures power on the workload
+       (816.7 mW for the die in run 31)
+     - Sign-off's power check
+   * - CR-9
+     - The partition's reset release edge is stated inconsistently if its
+       reset input is registered at its edge like the other ports
+     - minor
+     - The reset is the registered core reset of the top and enters the
+       partition's own fan-out; bench runs ``resets`` and ``reset_sweep``
+       measure the first accepted transfer after each reset
+     - Bench runs ``resets``, ``reset_sweep``
+

@@ -21,6 +21,160 @@ the product unit. It is set in the package ``xsm_pkg`` and nowhere else, and
 may be 12 to 18. It changes dynamic range only. Every memory keeps its size at
 every setting, and the bits that a setting does not use are written as 0.
 
+W is 12, the bottom of the range. It was planned at 16 with an estimate of
+about 50,000 cells per partition and 24,000 at the top, but the partition
+synthesized to about 101,000 cells at 16 (run 2 of the run table). The tables
+give standard cells without the SRAM macros. Synthesized counts are those of
+the committed RTL (``build/<level>/synth/cell_usage.rpt``, 85,671 partition
+cells with its 21 macros, as in run 6). Placed counts are from the report stage
+of run 8 (``build/xsm_part/report/cells.rpt``), after scan, repair buffering
+and spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition unit
+     - Follows W
+     - Synthesized
+     - Flip-flops
+     - Placed
+   * - framer
+     - no
+     - 5,563
+     - 1,265
+     - 5,529
+   * - FFT
+     - yes
+     - 21,503
+     - 3,562
+     - 22,098
+   * - product
+     - yes
+     - 6,831
+     - 1,097
+     - 6,655
+   * - accumulator
+     - no
+     - 7,802
+     - 1,667
+     - 7,675
+   * - CFAR
+     - no
+     - 22,219
+     - 4,936
+     - 21,768
+   * - record buffer
+     - no
+     - 20,583
+     - 5,858
+     - 20,551
+   * - registers
+     - no
+     - 768
+     - 184
+     - 762
+   * - partition level (edge registers, port and repair buffers)
+     - no
+     - 381
+     - 178
+     - 6,771
+   * - spares
+     -
+     -
+     -
+     - 2,592
+   * - partition (estimate about 50,000)
+     -
+     - 85,650
+     - 18,747
+     - 94,401
+
+Only the FFT and the product follow W. Synthesized alone, the two grow from
+about 28,000 cells at 12 to 42,000 at 16 and 52,000 at 18 (run 2). The framer
+multiplies 16-bit samples by 16-bit coefficients at every W and kept about
+5,570 cells at 12, 14 and 18 in the same trial (``build/xsm_part/width``). The
+accumulator takes products of 2W + 1 bits but adds and stores 32-bit sums, and
+the CFAR and the record buffer work on those sums and on records of a fixed
+format. These three were not synthesized at other widths. The CFAR holds its
+window of 23 words of four 32-bit lanes in flip-flops, and the record buffer
+its 32 records.
+
+The estimate is out of reach at every W in the range. The units that do not
+follow W hold 57,316 of the 85,650 cells at 12, more than the whole estimate
+before the FFT and the product are counted. The CFAR and the record buffer
+alone hold 42,802, set by the window and the record count of their function.
+
+No unit of the top follows W. The tap FIFOs carry the 64-bit tap words, and
+the other units carry control packets and records of a fixed format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Synthesized
+     - Flip-flops
+   * - tap FIFO (6)
+     - 6,748
+     - 3,744
+   * - control decoder
+     - 5,217
+     - 2,753
+   * - config bus
+     - 744
+     - 244
+   * - record merge
+     - 5,583
+     - 2,803
+   * - context builder
+     - 975
+     - 263
+   * - reset and test
+     - 47
+     - 24
+   * - top level
+     - 36
+     - 6
+   * - top (estimate about 24,000)
+     - 19,350
+     - 9,837
+
+On the die, six partitions and the top, the cells grow as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Partition
+     - Top
+     - Die
+   * - estimate
+     - about 50,000
+     - about 24,000
+     - about 324,000
+   * - synthesized
+     - 85,650
+     - 19,350
+     - 533,250
+   * - placed (runs 8 and 10)
+     - 94,401
+     - 22,712
+     - 589,118
+   * - routed (runs 18 and 30)
+     - 100,889
+     - 30,801
+     - 636,135
+
+No count includes the 126 SRAM macros of the die, the tap cells (6,932 in each
+partition and 9,169 at the top, 50,761 in all) or the fill cells (461,022 and
+700,571, 3,466,703 in all). The fill is FILLER cells alone, with no decaps.
+Placed and routed counts include the spare cells (2,592 in each partition, and
+672 at the top in run 10) and the repair buffers. The routed counts
+(``build/<level>/final/cells.rpt``) also include the clock buffers (576 and
+1,030) and the hold buffers (3,428 and 5,136) that the clock tree and the hold
+repair behind it add. The top's placed count comes from the report stage of
+run 10 (``build/xsm_top/report/cells.rpt``), whose RTL preceded the egress
+change of run 24.
+
 Partition data flow
 -------------------
 
@@ -219,7 +373,7 @@ Each is then scaled by the interval's shift s:
     P' = (P + 2^(s−1)) >> s  for s > 0, else P
 
 So that every sum of up to 2^n scaled products fits a signed 32-bit word:
-|P| ≤ 2^(2W−1), so each scaled term is at most 2^(30−n) and the sum at most
+\|P\| ≤ 2^(2W−1), so each scaled term is at most 2^(30−n) and the sum at most
 2^30. At W = 16 the shift is 1 for a count of 1 and 9 for 256, so the range
 of an average follows W and its count.
 
@@ -294,6 +448,25 @@ compares are strict.
 A scan starts the cycle after the last update of its interval and ends at
 most 256 + 2 × 11 + 2 × 32 + 10 = 352 cycles later, while the next B frame's
 first update comes at least 1,027 cycles after that last update.
+
+In revision B, bins 0, 1 and 1,023 are never flagged. The registered floor
+test of their lanes is forced to 0, which clears their own compare result,
+and nothing else changes. They are still read, and they stay training cells
+of their neighbours with their full statistic, exactly as in revision A.
+Leaving them out of the reference window would change the sliding sums of
+the averaging data path, which a metal-only respin cannot do. A scan
+therefore never writes, re-reads or drops a record for these bins, and it
+takes no pause for them.
+
+The consequence is that energy at DC still reaches the noise estimate of the
+bins near it. Bin b has bin 0, 1 or 1,023 among its training cells when its
+distance d from bin 0 (the smaller of b and 1,024 − b) lies in
+G ≤ d ≤ G + 9, which at the reset guard of 2 is bins 2 to 11 and 1,013 to
+1,022. A DC leakage tone raises S[b] of those bins, as it does in revision
+A, so a weak carrier there can go unflagged, and the records of those that
+are flagged carry the raised noise estimate. Revision B removes the tone's
+own records but not this effect. A carrier at bin 2 or 1,022 well above that
+estimate is still flagged.
 
 Record buffer
 -------------
@@ -390,22 +563,79 @@ uncertainty. This is why those flops sit at the east edge.
 
 The budget counts from the mean arrival, but the on-chip variation of the
 clock does not. With 5% early and late derates on every cell and wire of the
-tree, the reference register's clock and the port register's clock each
-spread by about 14% of their 500 ps of insertion at SS (early against late,
-slews included), and no common-path credit offsets that spread at a port.
-For ``context_tready``, input delay 0 to 440 ps, the routed top reads setup
-slack and hold slack at SS that add up to about −3 ps: no data path meets
-both, and the fast corner's hold needs about 20 ps more, which cells give
-only at about 2.4 times that delay at SS. The port's setup at SS is therefore
-missed, by the least that keeps hold met at every corner (the open items list
-the figure), and hold is padded on those ends by the top's port ECO stage.
-Three structures were measured (runs 22, 25 and 26 of the run table): the ready
-into a clock gate's enable (setup −62.8 ps, the gate sees its edge early), the
-ready into the load enables of free-running registers (setup −56.4 ps once
-hold is padded), and those registers behind a clock gate with an enable that
-the ready does not reach (setup and hold slack at SS add to −22 ps). The
-second stands. A shallower clock at the top, or a smaller budget for the
-ready outside the block, would close it.
+tree, the reference register's clock (the register nearest the mean arrival)
+and the port register's clock each spread between early and late in
+proportion to their insertion delay, and no common-path credit offsets that
+spread at a port. Setup takes the reference late and the port register early,
+hold takes the reverse, so for an input port the sum of setup and hold slack
+at one corner does not depend on the data path:
+
+   sum = T − D − u\ :sub:`setup` − u\ :sub:`hold` − t\ :sub:`setup` − t\ :sub:`hold` − σ\ :sub:`reference` − σ\ :sub:`register`
+
+where T is the period, D the input delay (440 ps for ``context_tready``) and σ
+the early-to-late spread of a clock path. The routed top of run 31 gives the
+spreads that the budgets meet.
+
+.. list-table:: Clock spread at the context ports, run 31 (port ECO stage's report)
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion of the top's registers
+     - Reference late to capture early (setup)
+     - Reference early to capture late (hold)
+     - Spread per ps of SS insertion
+   * - SS
+     - 497 ps
+     - 78.3 ps
+     -
+     - 0.157
+   * - FF
+     - 321 ps (0.646 of SS)
+     -
+     - 44.5 ps
+     - 0.090
+
+The same run gives, without the two hold cells that the port ECO put on the
+ready, setup +13.4 ps at SS and hold −20.2 ps at FF on the 76 ends that the
+ready steers. A hold cell gives 0.385 ps at FF for each ps it costs at SS
+(26.7 ps against 69.3 ps on that path), while moving the capture clock gives
+0.646. With Δ the cut in the top's mean insertion at SS, the hold cells that
+keep 3 ps of hold at FF leave
+
+   setup at SS = 13.4 + 0.157 Δ − (23.2 − 0.090 Δ) / 0.385 = −46.9 + 0.391 Δ
+
+which is +5 ps at Δ = 133 ps, an insertion of about 364 ps at SS (235 ps at
+FF). That bound is loose. 5% derates give at most 0.10 ps of spread per ps
+of insertion at SS and 0.065 at FF, and the rest of the measured spread,
+about 29 ps at SS and 12 ps at FF, is the nominal offset of the ready's ends
+from the reference register, which does not shrink with the tree. With only
+the derate part scaling, setup at SS is −46.9 + 0.268 Δ, and the top's
+registers must reach their clock within about 303 ps at SS (196 ps at FF). Setting the ready's 76 capture
+registers 20 ps before the mean, inside the 30 ps allowed for port registers,
+gives the same margin at about 399 ps, but the context outputs leave from the
+same registers, and their hold at FF, with an output delay of 0, loses the 13
+ps that the ready gains.
+
+The top's registers are balanced against the partitions' own registers, whose
+mean insertion is 268 ps at SS behind the partition's clock pin. The clock
+must then reach the six partition pins within about 35 ps at SS (96 ps on the
+loose bound), from a pin at the middle of the north edge, 175 um down to the
+spine over a partition, where no buffer can stand, and 300 um west and 269
+um east along it. The stock tree takes 250 to 260 ps
+there (six levels, runs 31 and 32). Four BUFx24 stages on wide wires take
+about 100 to 140 ps in the best case, so the target is out of reach unless the
+partition's own tree is also made about 70 to 100 ps shallower, which redoes the partition's
+views, hold repair and sign-off (runs/top_clock.rst). Until then the port's
+setup at SS is missed by the least that keeps hold met at every corner (the
+open items give the figure), and hold is padded on those ends by the top's
+port ECO stage.
+
+Three egress structures were measured before (runs 22, 25 and 26 of the run
+table): the ready into a clock gate's enable (setup −62.8 ps, the gate sees
+its edge early), the ready into the load enables of free-running registers
+(setup −56.4 ps once hold is padded), and those registers behind a clock gate
+with an enable that the ready does not reach (setup and hold slack at SS add
+to −22 ps). The second stands.
 
 The partition's ports are registered on both sides of its edge, and the
 spine's registers sit within about 20 um of the pin edge. Each partition port
@@ -467,6 +697,20 @@ workload's activity with the layout's parasitics.
 The top's grid feeds each rail from bumps on M9 every 35 um. The 3% drop
 allowed per rail is shared as 2.0% at the top and 1.0% in the partition,
 because the drops of the two levels add.
+
+The partition's grid is sized for its own 1.0%: M5 straps 0.12 um wide at a
+2.7 um pitch over M2 rails, and M6 straps 0.288 um wide at 5.4 um, which are
+also its 32 supply pins of each rail (0.67% at its sign-off). The top carries
+the six partitions' current on M7 straps 0.544 um wide at a 5.4 um pitch, and
+on M8 and M9 straps 1.6 um wide at 5.4 um under the bumps, since at a 17.5 um
+pitch M8 alone took most of the 2% (5.8% in all, runs/top_signoff.rst). Over
+each partition the M7 straps follow the instance, not the die: a VSS and a
+VDD strap stand on either side of its centre line, where the drop analysis
+takes up the current of each M6 pin, with a via at every crossing with the
+pins. All six partitions then meet the top alike. With the die's pitch the
+straps fell at a different offset over each column, and the current of the
+middle columns ran up to 2.7 um along a 0.288 um pin before it reached a
+stack.
 
 Floorplan
 ---------
@@ -546,6 +790,80 @@ routed partition measures:
 The core follows from the cells at placement and 63% utilization; the die
 outline follows from that core, the spine, the channels and the east strip
 at 2.4:1.
+
+Revision B
+----------
+
+Revision B is a metal-only respin of the routed base. Every instance keeps
+its master, location and orientation. Only spare cells that the base already
+holds are connected (the groups of ``SDFHx1`` scan flops on free-running clock
+leaves and in the scan chains, and ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,
+``OAI22x1``, ``XOR2x1``, ``INVx1``, ``BUFx2`` and tie cells, all of the R
+threshold), and only the nets that change are routed again. The base's RTL,
+constraints and flow stay as they are, so that the base can still be
+rebuilt. Revision B's RTL is the base's with patches applied, and its
+changes are kept to what a few spare gates and flops can carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Level
+     - Logic
+   * - CFAR at DC
+     - partition
+     - The registered floor test of lane 0 in words 0 and 1 and of lane 3
+       in word 255 is forced to 0, so bins 0, 1 and 1,023 are never flagged
+       (see "CFAR")
+   * - Record overflow flag
+     - top
+     - The partitions' ``record_overflow`` pulses, unconnected in the base,
+       pass three stage registers in the spine and set a sticky flag in the
+       top registers, read as ``TOP_STATUS`` bit 8 and sent as bit 19 of the
+       state and event indicators (interface, "Record overflow flag")
+
+The pulses leave the partitions at three points along the spine, one for
+each column, since partitions k and k + 3 face each other with their pins at
+the same x. The flag stands in the east strip beside the other ``TOP_STATUS``
+bits, about 700 um east of column 0. One stage register at each column
+carries the pulse east, one column per cycle, all on ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Place
+     - Loads, every cycle
+   * - ``overflow_column[0]``
+     - spine, column 0
+     - ``record_overflow`` of partitions 0 and 3, ORed
+   * - ``overflow_column[1]``
+     - spine, column 1
+     - ``overflow_column[0]`` ORed with ``record_overflow`` of partitions 1
+       and 4
+   * - ``overflow_column[2]``
+     - spine, column 2
+     - ``overflow_column[1]`` ORed with ``record_overflow`` of partitions 2
+       and 5
+   * - ``record_overflow_flag``
+     - east strip, top registers
+     - 0 in reset, otherwise its value (0 on a clearing read of
+       ``TOP_STATUS``) ORed with ``overflow_column[2]``
+
+Each net of the change then spans at most one column pitch (about 284 um, a
+partition outline and a channel) in a cycle, so that spare cells near each
+column can carry it. The stage registers have no reset,
+because the spare scan flops have none. They flush to 0 within three cycles
+of any core reset, since every partition holds ``record_overflow`` at 0 in
+reset and the minimum reset length is 16 sample periods (64 core cycles). The
+flag itself is reset with the other ``TOP_STATUS`` bits. The stages make the
+flag's latency depend on the column, 4, 3 or 2 cycles from the partition's
+output for columns 0, 1 and 2 (interface, "Record overflow flag").
+
+Everything else is frozen at the base: the ports of both levels, every
+register but ``TOP_STATUS`` bit 8, every packet field but bit 19 of the
+state and event indicators, the CFAR's reference window and sums, the record
+path, the floorplan, clocks, constraints and port budgets.
 
 Latencies of the top
 --------------------
