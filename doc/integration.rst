@@ -1,0 +1,322 @@
+Powell-XSM integration
+======================
+
+The chip places Powell-XSM as one hard block, ``xsm_top``, 876.096 x 365.04 um. The
+top holds its six partitions (``xsm_part``, instances ``u_part0`` to ``u_part5``) in
+its own layout, so the chip connects only the top's ports and its two supplies. The
+partition's views are handed off as well, because the top's netlist instantiates
+``xsm_part`` and timing across the hierarchy needs the partition's netlist and
+parasitics. Revision B, the metal-only respin (plan, "Revision B"), keeps the ports,
+the outline and every instance of the base and is handed off in the same form.
+
+Figures on this page come from the base layouts that sign-off last judged, the top of
+run 30, on which the whole sign-off of run 31 ended with two open items (see "Open"),
+and the partition that run 28 signed off. The top is being rebuilt with a new clock
+distribution, so its clock figures will change.
+
+Views
+-----
+
+``make handoff`` writes the views of each level and revision into
+``build/handoff/<level>/<rev>``, where ``<rev>`` is ``a`` for the base and ``b`` for
+revision B. It reads the final stage's results in ``build/<level>/final`` and
+``build/<level>_b/final``, and it stops before making any view if a level of a
+revision asked for has no routed results. ``HANDOFF_REVS=a`` makes the base alone, and
+``HANDOFF_SOURCE`` names another folder that holds ``<level>/final`` and
+``<level>_b/final``, for example a copy that stays fixed while the flow runs again.
+The results are copied before use and must be older than the stage's done mark, since
+a stage that runs again rewrites them one by one. The views are build products and are
+never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Source
+   * - ``<level>.gds``
+     - Layout with the cells' layouts merged. The top's holds the six partitions
+     - Final stage
+   * - ``<level>.lef``
+     - Abstract. The top closes every layer that it uses (M1 to M9) over the whole
+       die. The partition closes M1 to M5 and leaves M6 open between its supply
+       straps, where the top routes across it
+     - Top: a session on the routed database. Partition: final stage
+   * - ``<level>.v``
+     - Netlist, without supply pins
+     - Final stage
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - Constraints of each mode, as the routed database was timed
+     - Final stage
+   * - ``<level>_SS.spef``, ``_TT``, ``_FF``
+     - Parasitics of the level's own nets at each corner
+     - One extraction session per corner
+   * - ``<level>_SS.lib``, ``_TT``, ``_FF``
+     - Timing model of the func mode, with the clock tree's delays, at each corner
+     - One session per corner, with that corner's libraries and SPEF
+   * - ``source.txt``, ``manifest.sha256``
+     - The routed database and its SHA-256, and the SHA-256 of every view
+     -
+
+Every SPEF and timing view is made in a session of its own, because a session with
+several corners loaded gives every view the slow corner's delays. The timing models
+come from the flow's own view script, the one that the partition's final stage runs,
+and the top's are timed with the partition's views of the same revision. The
+platform's extraction rules hold a single model, so the three SPEF files carry the
+same RC. On the base they hold the same total capacitance on every net as each other
+and as the final stage's SPEF, and the partition's three models equal the final
+stage's byte for byte. The corners differ in their cell libraries alone.
+
+The SDC files name the slow library's ``BUFx4_ASAP7_75t_L`` as the driving cell of
+every input. At TT and FF, that cell of the corner's library must be taken instead.
+The port delays are written against a reference register's clock pin
+(``-reference_pin``), the register that the SDC chose nearest the mean clock arrival
+(see "Clocks").
+
+On copies of the base results, ``make handoff HANDOFF_REVS=a`` took 65 s for both
+levels, in 13 sessions of 1 to 8 s at four threads.
+
+Pins
+----
+
+Signal pins stand on the edge of the die, as the top's LEF and DEF give them. Positions are pin centres, measured from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``control_tdata``, ``control_tlast``, ``control_tvalid``, ``control_tready``
+     - east
+     - M6
+     - y = 169.3 to 187.0
+   * - ``control_tkeep`` (not read)
+     - east
+     - M6
+     - y = 117.2 to 247.9
+   * - ``context_tdata``, ``context_tkeep``, ``context_tlast``, ``context_tvalid``,
+       ``context_tready``
+     - east
+     - M6
+     - y = 171.3 to 200.5
+   * - ``tap_data[64k+63:64k]``, ``tap_valid[k]``, feeds 0 and 3
+     - south
+     - M7
+     - x = 20.4 to 43.2 (feed 0), 43.6 to 66.4 (feed 3)
+   * - feeds 1 and 4
+     - south
+     - M7
+     - x = 304.6 to 327.5 (feed 1), 327.8 to 350.7 (feed 4)
+   * - feeds 2 and 5
+     - south
+     - M7
+     - x = 588.9 to 611.7 (feed 2), 612.1 to 635.0 (feed 5)
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``core_rst_n``, ``sample_rst_n``
+     - west
+     - M6
+     - y = 177.7 to 187.3
+   * - ``sample_clk``, ``core_clk``
+     - north
+     - M7
+     - x = 435.152 and 441.040
+   * - ``VDD``, ``VSS``
+     - over the die
+     - M9
+     - see "Supply"
+
+Each feed's tap pins stand over its partition column, feeds k and k + 3 side by side.
+The control and context pins face the east strip, the scan and reset pins the west end
+of the spine, and the clocks enter at the middle of the north edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Uncertainty
+   * - ``core_clk``
+     - 678 ps (1.475 GHz)
+     - 5,000 ps
+     - setup 20 ps, hold 8 ps
+   * - ``sample_clk``
+     - 2,712 ps, asynchronous to ``core_clk``
+     - 5,000 ps
+     - setup 20 ps, hold 8 ps
+
+Both modes derate every cell and wire by 5% early and late. ``scan_en`` is a constant
+of each mode, 0 in func and 1 in shift. Paths between the two clocks are bounded to one
+period of ``core_clk`` (one shift period in shift), and hold is not checked across them.
+
+Every port budget counts from the mean clock arrival at the top's own registers, as the
+chip times a hardened block (plan, "Port budgets"). The chip's registers on these ports
+must therefore be clocked in step with that mean, which lies one insertion delay
+behind the top's clock pin. The timing models carry that delay in their clock tree
+arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``tap_data``, ``tap_valid``
+     - ``sample_clk``
+     - 0 to 1,220 ps
+     -
+   * - ``control_tdata``, ``control_tkeep``, ``control_tlast``, ``control_tvalid``
+     - ``core_clk``
+     - 0 to 270 ps
+     -
+   * - ``control_tready``
+     - ``core_clk``
+     -
+     - 0 to 270 ps
+   * - ``context_tready``
+     - ``core_clk``
+     - 0 to 440 ps
+     -
+   * - ``context_tdata``, ``context_tkeep``, ``context_tlast``, ``context_tvalid``
+     - ``core_clk``
+     -
+     - 0 to 440 ps
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``core_clk``
+     - 0 to 40% of the period
+     - 0 to 40% of the period
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``sample_clk``
+     - 0 to 40% of the period
+     - 0 to 40% of the period
+
+In the shift mode every data port gets 0 to 2,000 ps on its clock. Outputs drive
+10 fF.
+
+.. figures: base run 31, to be updated
+
+The port registers must stand within 30 ps of the mean arrival. Run 31's layout holds
+them within 9.9 ps at SS (final stage's clock report), with this insertion:
+
+.. list-table:: Clock insertion of the base (run 31's layout, final stage's clock report)
+   :header-rows: 1
+
+   * - Clock, registers
+     - SS, mean
+     - SS, range
+     - FF, mean
+     - FF, range
+   * - ``core_clk``, top
+     - 497.3 ps
+     - 484.8 to 508.7 ps
+     - 321.0 ps
+     - 313.1 to 332.9 ps
+   * - ``sample_clk``, top
+     - 578.3 ps
+     - 568.4 to 587.3 ps
+     - 383.3 ps
+     - 376.6 to 391.0 ps
+   * - ``core_clk``, inside a partition, from its pin
+     - 267.5 ps
+     - 254.2 to 286.7 ps
+     - 172.3 ps
+     - 159.5 to 190.8 ps
+
+Resets
+------
+
+``core_rst_n`` and ``sample_rst_n`` are asynchronous and active low. Each must be held
+low for at least 16 ``sample_clk`` periods (43.4 ns) with both clocks running, and each
+enters two-stage synchronizers in both domains (interface, "Resets"). The core domain
+leaves reset on the fourth ``core_clk`` edge after ``core_rst_n`` rises. The pins need
+no timing relation to either clock, because the SDC bounds the path from each pin to
+its first synchronizer stages to one ``core_clk`` period and checks no hold on it.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the top's M9 straps, 1.6 um wide at a pitch of 5.4 um
+and running from y = 2.151 to 362.889 um. The ``VDD`` straps are centred at
+x = 6.76 + 5.4k um (161 straps) and the ``VSS`` straps 2.6 um west of them (162 straps).
+The chip feeds each rail from bumps every 35 um, ``VDD`` at x = 6.76 + 35i and
+y = 17.5 + 35j um and ``VSS`` 17.5 um east and north of them. Each bump's 16 um pad
+feeds every M9 strap of its rail beneath it at three points, and sign-off's drop
+analysis feeds the grid at these points.
+
+The 3% of drop allowed on each rail is shared between the levels, 2.0% at the top and
+1.0% in the partition, because the two add (plan, "Power"). Both levels' figures take
+the feed points as ideal sources, so they leave out the bumps and the package. At TT on
+the workload, run 31 read 816.7 mW for the top with its six partitions, each partition
+134.1 mW. The SRAM figures in these are the macros' own, so they are estimates.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Views
+     - Process, supply, temperature
+   * - slow
+     - ``_SS``
+     - SS, 0.63 V, 100 C
+   * - typical
+     - ``_TT``
+     - TT, 0.70 V, 25 C
+   * - fast
+     - ``_FF``
+     - FF, 0.77 V, 0 C
+
+Sign-off times setup and hold in both modes at all three corners, and measures power
+at TT. The SRAM and register-file views are typical only and serve every corner.
+
+Revision B
+----------
+
+Revision B has the base's ports, pin positions and supply, so only its GDS, netlist,
+SPEF, timing models and SDC are new to the chip. ``make xor`` compares its merged top
+GDS with the base's on every drawn layer below M1 of the platform's layer map (wells,
+fins, gate and gate cut, active, implants and threshold layers, local interconnect and
+V0), flattened, and fails on any difference. On the base top against itself it took
+5 min 36 s at four threads and 3.1 GB. ``make xor-selftest`` shows the check failing on
+a partition with one cell moved and another swapped to a different threshold.
+
+Revision B's first routed results passed both checks. ``make xor`` found no difference
+from the base top that they were built on, nor did the same check of the partitions,
+and the LEF of each level equals the base's.
+
+Open
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Setup at SS on the 76 ends fed by ``context_tready``
+     - Missed by 54.7 ps in run 31, hold met (run 35's layout: −54.8 ps in the port
+       ECO stage's report). With 0 to 440 ps of input delay against the mean arrival,
+       the clock's on-chip variation over about 500 ps of insertion leaves no path
+       that meets setup at SS and hold at FF. A shallower clock at the top, or a
+       shorter external budget for the ready, closes it (plan, "Port budgets")
+   * - Static drop at the top
+     - Closed. Run 31 read 2.39% on ``VDD`` and 2.73% on ``VSS`` against 2%. With the
+       M7 straps over each partition placed from the instance (run 32), sign-off's drop
+       check alone (``--only ir``) reads 1.82% and 1.60%
+   * - Clock distribution of the top
+     - Being redesigned toward the insertion that the ready's window needs (plan,
+       "Port budgets"), so the insertion figures above and the timing models will
+       change
+   * - Revision B views
+     - Made once, from revision B's first routed results, which were built on a base
+       top rebuilt after run 31. They must be made again once both tops carry the
+       new clock distribution
+   * - Reading the views back
+     - No chip-level tool has yet read the views. The top's LEF pins were compared with
+       its DEF, not with its GDS
