@@ -366,6 +366,51 @@ that explains a row is named in its last column.
      - 0
      - 5,894
      - top_signoff.rst
+   * - 32
+     - xsm_top
+     - run 30 with the M7 straps over each partition placed from the instance
+     - routed
+     - -86.8
+     - -5,394
+     - +4.7
+     - 0
+     - 0
+     - not kept
+     - top_clock.rst
+   * - 33
+     - xsm_top
+     - run 32's placement, four other clock trees (entry buffer, longer buffer distance,
+       non-default rules, a placed trunk)
+     - clock tree, none kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_clock.rst
+   * - 34
+     - xsm_top
+     - run 32, port ECO takes hold cells off the ready's single ends first
+     - routed
+     - -80.3
+     - -5,327
+     - +2.7
+     - 0
+     - 0
+     - not kept
+     - top_clock.rst
+   * - 35
+     - xsm_top
+     - run 34, port ECO sizes the ready's fan-out for setup after padding
+     - routed
+     - -54.8
+     - -3,809
+     - +4.7
+     - 0
+     - 0
+     - 6,044
+     - top_clock.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup
