@@ -325,7 +325,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                  raise ScheduleError(f"records: scan at {scan.timestamp} of feed {feed} flags {scan.flagged}")
      return case
  
-@@ -1145,11 +1321,138 @@
+@@ -1145,11 +1321,163 @@
          for feed in range(PARTITIONS):
              for scan in segment.results[feed].scans:
                  found = {record.bin for record in scan.records}
@@ -337,6 +337,22 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
 +# revision B
 +
++def rounding_boundary_near(W, low=1000, high=3000):
++    """A coefficient and a sample of low to high in size whose product sits one below a rounding step.
++
++    A constant quadrature of that size adds a moderate DC bin, so the
++    rounding shows in the noise estimate of a record near DC.
++    """
++    modulus = 1 << (32 - W)
++    target = (1 << (31 - W)) - 1
++    for c in range(65535, 32768, -2):
++        x = target * pow(c, -1, modulus) % modulus
++        x = x - modulus if x >= modulus // 2 else x
++        if low <= abs(x) <= high:
++            return c, x
++    raise ScheduleError(f"no rounding boundary near DC at W {W}")
++
++
 +# bins one bit from 0, 1 or 1,023 as a bin number, or as word and lane, shared out
 +# so that no feed crowds the training cells near DC
 +DC_NEIGHBOURS = [[3, 9, 1015, 32, 128, 512, 895], [4, 16, 1019, 33, 129, 513, 767], [5, 17, 1007, 64, 256, 959],
@@ -347,6 +363,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    """Tones at bins 0, 1 and 1,023 never flagged; bins 2, 1,022 and the other neighbours still flagged."""
 +    case = Case("cfar_dc", 1101, HALF * 8 + 64, phase=27)
 +    guards = [0, 1, 2, 3, 1, 2]
++    coefficient, level = rounding_boundary_near(model.word_width())
++    windows = [flat_words(coefficient if feed == 2 else 65535) for feed in range(PARTITIONS)]
 +    expected = []
 +    for feed in range(PARTITIONS):
 +        near = [2, 1022] + DC_NEIGHBOURS[feed]
@@ -363,8 +381,15 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        carriers.amplitude_b[3 + len(near):] = 0
 +        case.signal(feed, 0, HALF * 4, carriers)
 +        expected.append((set(near), set(near + more)))
++
++    # Feed 2's B is a constant quadrature on a rounding step of its window, as
++    # in full_scale, where the DC record showed it. Here bin 0 is never
++    # recorded, so it shows in the noise estimate of the record at bin 5.
++    case.samples[2, :, 2] = 0
++    case.samples[2, :, 3] = level
 +    case.start()
-+    case.load_window(flat_words())
++    for feed, words in enumerate(windows):
++        case.load_window(words, stream=feed)
 +    case.send(ALL, [(1, model.AVERAGE_COUNT, 0), (1, model.CFAR_SCALE, 16), (1, model.CFAR_FLOOR, tone_level(1000))])
 +    for feed, guard in enumerate(guards):
 +        case.send(feed, [(1, model.CFAR_GUARD, guard)])
@@ -465,7 +490,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  RUNS = {
      "workload": workload,
      "registers": registers,
-@@ -1161,6 +1464,8 @@
+@@ -1161,6 +1489,8 @@
      "wander": wander,
      "full_scale": full_scale,
      "egress": egress,
