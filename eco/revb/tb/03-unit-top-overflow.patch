@@ -1,6 +1,15 @@
 diff -ruN a/tb/unit/top/run.sh b/tb/unit/top/run.sh
 --- a/tb/unit/top/run.sh
 +++ b/tb/unit/top/run.sh
+@@ -1,7 +1,7 @@
+ #!/usr/bin/env bash
+ # Unit testbenches of the top's own logic in Verilator, with stand-in partitions.
+ # usage: tb/unit/top/run.sh [--seed N] [--random-start] [--rtl DIR] [RUN...]
+-# RUN is bench:test, for example tap_fifo:resets; with none, every run.
++# RUN is bench:test, for example tap_fifo:resets, or bench:test:+plusarg; with none, every run.
+ # --rtl takes the top's sources from another folder with the same file names.
+ set -euo pipefail
+ 
 @@ -22,7 +22,7 @@
  done
  
@@ -10,6 +19,26 @@ diff -ruN a/tb/unit/top/run.sh b/tb/unit/top/run.sh
  fi
  
  rtl=(
+@@ -60,12 +60,17 @@
+ for run in "${runs[@]}"; do
+   bench=${run%%:*}
+   test=${run#*:}
++  extra=()
++  if [ "${test#*:}" != "$test" ]; then
++    extra=("${test#*:}")
++    test=${test%%:*}
++  fi
+   case " $built " in
+     *" $bench "*) ;;
+     *) build_bench "$bench"; built="$built $bench" ;;
+   esac
+-  log=$build/$bench-$test-$seed.log
+-  plusargs=(+test="$test" +seed="$seed")
++  log=$build/$bench-$test-$seed${extra:+-extra}.log
++  plusargs=(+test="$test" +seed="$seed" "${extra[@]}")
+   if [ "$random_start" = 1 ]; then
+     plusargs+=(+verilator+rand+reset+2 +verilator+seed+"$seed")
+   fi
 diff -ruN a/tb/unit/top/top_bench_pkg.sv b/tb/unit/top/top_bench_pkg.sv
 --- a/tb/unit/top/top_bench_pkg.sv
 +++ b/tb/unit/top/top_bench_pkg.sv
@@ -64,7 +93,7 @@ diff -ruN a/tb/unit/top/top_tb.sv b/tb/unit/top/top_tb.sv
        foreach (packet[i])
          if (i < wanted.size() && packet[i] !== wanted[i])
            fail($sformatf("partition %0d scan %0d beat %0d is %h, expected %h", partition, scan_number, i, packet[i], wanted[i]));
-@@ -487,6 +494,84 @@
+@@ -487,6 +494,91 @@
        status_collisions++;
    end
  
@@ -73,7 +102,14 @@ diff -ruN a/tb/unit/top/top_tb.sv b/tb/unit/top/top_tb.sv
 +  // record_overflow on edge t sets the flag on edge t + FLAG_LATENCY, and a
 +  // clearing read in cycle c returns the flag of cycle c and clears it on
 +  // edge c + 1 unless a pulse sets it on that edge.
-+  localparam int FLAG_LATENCY [6] = '{4, 3, 2, 4, 3, 2};
++  // +flag_latency=FILE replaces the table, to see the check fail on a wrong one
++  logic [3:0] flag_latency [6] = '{4'd4, 4'd3, 4'd2, 4'd4, 4'd3, 4'd2};
++
++  initial begin
++    string file;
++    if ($value$plusargs("flag_latency=%s", file))
++      $readmemh(file, flag_latency);
++  end
 +
 +  longint edges;
 +  longint transfer_edges [$];
@@ -103,7 +139,7 @@ diff -ruN a/tb/unit/top/top_tb.sv b/tb/unit/top/top_tb.sv
 +    overflow_request[partition] = 1'b1;
 +    @(negedge core_clk);
 +    overflow_request[partition] = 1'b0;
-+    flag_sets.push_back(load_edge + FLAG_LATENCY[partition]);
++    flag_sets.push_back(load_edge + longint'(flag_latency[partition]));
 +    flag_set_partition.push_back(partition);
 +  endtask
 +
@@ -149,7 +185,7 @@ diff -ruN a/tb/unit/top/top_tb.sv b/tb/unit/top/top_tb.sv
    // scan chains
    function automatic logic [7:0] part_scan(input int k, input logic [7:0] value);
      return {value[6:0], value[7]} ^ 8'(8'h11 * (k + 1));
-@@ -779,6 +864,147 @@
+@@ -779,6 +871,147 @@
        fail("no loss met a clearing read");
    endtask
  
@@ -219,7 +255,7 @@ diff -ruN a/tb/unit/top/top_tb.sv b/tb/unit/top/top_tb.sv
 +          status_packet(6, 1);
 +          begin
 +            wait (transfer_edges.size() > first);
-+            overflow_pulse(k, transfer_edges[first] + delay - FLAG_LATENCY[k] - offset);
++            overflow_pulse(k, transfer_edges[first] + delay - longint'(flag_latency[k]) - offset);
 +          end
 +        join
 +        repeat (30) @(negedge core_clk);
@@ -297,7 +333,7 @@ diff -ruN a/tb/unit/top/top_tb.sv b/tb/unit/top/top_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test))
        test = "control";
-@@ -806,6 +1032,7 @@
+@@ -806,6 +1039,7 @@
        "control": test_control();
        "merge":   test_merge();
        "loss":    test_loss();
