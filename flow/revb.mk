@@ -6,7 +6,7 @@
 # The base's own stages never run from here: the ECO reads the routed database that exists.
 ifeq ($(REV),b)
 
-.PHONY: revb-synth revb revb-final equiv-revb
+.PHONY: revb-synth revb revb-final equiv-revb equiv-revb-selftest
 
 BASE_BUILD := build/$(LEVEL)
 REVB_BUILD := build/$(LEVEL)_b
@@ -88,7 +88,9 @@ endif
 revb_equiv_dir = build/$(1)_b/equiv
 
 # level: the netlist of the final DEF, the reference and the synthesis stages that guide the
-# proof, then the proof
+# proof, then the proof. In the checker's copy of the netlist, the spare flops that hold
+# registers take the names that synthesis gives those registers, since the checker pairs
+# registers by name.
 define revb_equiv
 	@echo "== equivalence $(1), revision B"
 	@mkdir -p $(call revb_equiv_dir,$(1))/in/synth
@@ -108,8 +110,12 @@ define revb_equiv
 	  { tail -20 $(call revb_equiv_dir,$(1))/in/synth/synth.log; exit 1; }
 	@cmp -s $(call revb_equiv_dir,$(1))/in/synth/$(1).v build/$(1)_b/synth/$(1).v || \
 	  echo "note: the netlist differs from build/$(1)_b/synth, so the stages guide the proof less"
-	@python3 scripts/sim/edit_netlist.py --module $(1) --drop-port scan_out $(call revb_equiv_dir,$(1))/netlist.v \
-	  $(call revb_equiv_dir,$(1))/in/net.v
+	@awk 'NR == FNR { if (!/^#/) { gsub("/", ".", $$1); synth[$$1] = $$3 }; next } \
+	  !/^#/ { if (!($$2 in synth)) { print "no synthesized register " $$2 > "/dev/stderr"; exit 1 }; print $$1, synth[$$2] }' \
+	  build/$(1)_b/synth/registers.tsv build/$(1)_b/revb/registers.txt > $(call revb_equiv_dir,$(1))/in/names.txt
+	@python3 scripts/sim/edit_netlist.py --module $(1) --drop-port scan_out \
+	  $$([ -s $(call revb_equiv_dir,$(1))/in/names.txt ] && echo --rename $(call revb_equiv_dir,$(1))/in/names.txt) \
+	  $(call revb_equiv_dir,$(1))/netlist.v $(call revb_equiv_dir,$(1))/in/net.v > $(call revb_equiv_dir,$(1))/in/edit.log
 	@sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@JOB@|net|g" tools/equiv/$(1).yaml > $(call revb_equiv_dir,$(1))/net.yaml
 	@( cd -P $(call revb_equiv_dir,$(1)) && rm -f net.json && $(EQUIV) net.yaml > net.out 2>&1 ); rc=$$?; \
 	  $(EQUIV_RESULT) $(call revb_equiv_dir,$(1))/net.out | fold -s -w 120; \
@@ -119,5 +125,25 @@ endef
 equiv-revb: $(REVB_TREE_DEP)
 	$(call revb_equiv,xsm_part)
 	$(call revb_equiv,xsm_top)
+
+# Each fault of the list, planted in a copy of a revised netlist that equiv-revb wrote, must
+# make the check fail: with a difference (exit 1), or with no proof (exit 2) where the fault
+# shows only deep in a run, as in the CFAR. A proof, or a refused input, fails the self-test.
+REVB_FAULTS := tests/cases/revb/equiv_faults.txt
+
+equiv-revb-selftest:
+	@grep -v '^#' $(REVB_FAULTS) | while read level net; do \
+	  folder=build/$${level}_b/equiv; \
+	  echo "-- $$level with the reader of $$net inverted"; \
+	  [ -s $$folder/netlist.v ] && [ -s $$folder/in/ref.v ] || { echo "no proof inputs in $$folder: run equiv-revb first"; exit 1; }; \
+	  python3 scripts/sim/edit_netlist.py --module $$level --drop-port scan_out --invert-reader $$net \
+	    $$([ -s $$folder/in/names.txt ] && echo --rename $$folder/in/names.txt) \
+	    $$folder/netlist.v $$folder/in/fault.v > $$folder/fault.edit.log 2>&1 || { cat $$folder/fault.edit.log; exit 1; }; \
+	  grep -q 'made BUF' $$folder/fault.edit.log || { echo "the fault was not planted"; exit 1; }; \
+	  sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@JOB@|fault|g" tools/equiv/$$level.yaml > $$folder/fault.yaml; \
+	  ( cd -P $$folder && rm -f fault.json && $(EQUIV) fault.yaml > fault.out 2>&1 ); rc=$$?; \
+	  $(EQUIV_RESULT) $$folder/fault.out | fold -s -w 120; \
+	  if [ $$rc -eq 1 ] || [ $$rc -eq 2 ]; then echo "failed as it must (exit $$rc)"; else echo "exit $$rc: the check must fail here"; exit 1; fi; \
+	done
 
 endif

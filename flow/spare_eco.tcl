@@ -4,6 +4,7 @@
 set eco_touched {}
 set eco_taken {}
 set eco_spares {}
+set eco_registers {}
 
 proc eco_touch {net} {
   global eco_touched
@@ -109,11 +110,25 @@ proc eco_gate {kind x y name inputs} {
   return $out
 }
 
+# A spare flop that now holds a register of the RTL, by the register's name, so that the
+# equivalence check can pair the two.
+proc eco_holds {inst register} {
+  lappend ::eco_registers [list [$inst getName] $register]
+}
+
+proc eco_write_registers {file} {
+  set out [open $file w]
+  puts $out "# spare flop, and the register of the RTL that it holds"
+  foreach pair $::eco_registers { puts $out [join $pair " "] }
+  close $out
+}
+
 # The nearest free spare flop to a point takes the given data. It keeps its clock leaf,
 # scan enable, place in the chain and QN net.
-proc eco_flop {x y data} {
+proc eco_flop {x y data register} {
   set inst [eco_take SDFHx1_ASAP7_75t_R $x $y]
   eco_move [$inst findITerm D] $data
+  eco_holds $inst $register
   return $inst
 }
 

@@ -109,6 +109,7 @@ foreach lane {0 3} {
   lappend ends [$above findITerm D]
 }
 eco_save connect
+eco_write_registers $out/registers.txt
 
 # route the changed nets again
 eco_unroute $out/nets.rpt

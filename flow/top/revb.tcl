@@ -49,7 +49,7 @@ foreach x $column_xs index {0 1 2} {
     }
     set data [eco_gate NAND2x1 $x $spine_y column${index}_d [list A $far B $none]]
   }
-  set stage [eco_flop $x $spine_y $data]
+  set stage [eco_flop $x $spine_y $data overflow_column\[$index\]]
   lappend ends [$stage findITerm D]
   set carry [eco_pin_net $stage QN]
   set carry_from [location $stage]
@@ -108,6 +108,7 @@ set read_terms [lmap term [$keep_gate getITerms] { if {![$term isInputSignal]} c
 set flag_x [expr {([tcl::mathfunc::min {*}$lost_xs] + [tcl::mathfunc::max {*}$lost_xs]) / 2}]
 set flag_y [expr {([tcl::mathfunc::min {*}$lost_ys] + [tcl::mathfunc::max {*}$lost_ys]) / 2}]
 set flag [eco_take SDFHx1_ASAP7_75t_R $flag_x $flag_y]
+eco_holds $flag u_top_registers.record_overflow_flag
 set flag_n [eco_pin_net $flag QN]
 lassign [location $flag] flag_x flag_y
 set keep_flag [eco_gate NAND2x1 $flag_x $flag_y flag_keep [list A [lindex $read_terms 0] B [lindex $read_terms 1]]]
@@ -157,6 +158,7 @@ foreach term $egress_loads {
   lappend ends $term
 }
 eco_save connect
+eco_write_registers $out/registers.txt
 
 # route the changed nets again
 eco_unroute $out/nets.rpt

@@ -9,6 +9,7 @@ parser.add_argument("--drop-port", action="append", default=[], help="an output 
 parser.add_argument("--cut-reader", help="disconnect the first cell input that reads this net")
 parser.add_argument("--cut-pin", help="CELL_PATTERN:PIN:N, disconnect PIN of the Nth cell that matches")
 parser.add_argument("--invert-reader", help="turn the first buffer or inverter that reads this net into the other")
+parser.add_argument("--rename", help="a file of instance renames, one 'old new' pair a line")
 parser.add_argument("input")
 parser.add_argument("output")
 args = parser.parse_args()
@@ -61,7 +62,21 @@ if args.invert_reader:
         print(f"{match.group(2)} reading {args.invert_reader} made {other}")
         changes += 1
 
-if (args.cut_reader or args.cut_pin or args.invert_reader) and not changes:
+# Spare flops that an ECO wired as registers take the names that synthesis gives those
+# registers, so that the equivalence checker pairs them by name.
+if args.rename:
+    for line in open(args.rename):
+        if not line.strip() or line.startswith("#"):
+            continue
+        old, new = line.split()
+        body, count = re.subn(rf"^(\s*\w+\s+){re.escape(old)}(\s*\()", lambda found: f"{found.group(1)}\\{new} {found.group(2)}",
+                              body, flags=re.M)
+        if count != 1:
+            sys.exit(f"{count} instances named {old}")
+        print(f"{old} named {new}")
+        changes += 1
+
+if (args.cut_reader or args.cut_pin or args.invert_reader or args.rename) and not changes:
     sys.exit("nothing to change")
 
 with open(args.output, "w") as handle:
