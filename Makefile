@@ -231,20 +231,32 @@ script:
 versions:
 	@$(TOOL_VERSIONS)
 
-# Sign-off of both levels from a clean build, the partition first, since the top's levels
-# check reads its verdict, then the project's own checks. Every step runs, and the target
-# fails at the end if one of them failed.
-OWN_CHECKS = if $(MAKE) -s -q -f test.mk own-checks 2>/dev/null; [ $$? -ne 2 ]; then \
-	  $(MAKE) -f test.mk own-checks; else echo "own checks: test.mk has no own-checks target"; false; fi
+# Sign-off from a clean build: both levels of the base, then revision B's ECOs on them
+# (SIGNOFF_REVS=a leaves revision B out), the sign-off command on each configuration, the
+# partitions first, since a top's levels check reads its partition's verdict, one run at a
+# time, then the project's own checks, the netlist checks, flat timing and, with revision B,
+# its equivalence and the XOR below M1. Every step runs, and the target fails at the end if
+# one of them failed.
+SIGNOFF_REVS ?= a b
+SIGNOFF_CONFIGS := $(if $(filter a,$(SIGNOFF_REVS)),xsm_part) $(if $(filter b,$(SIGNOFF_REVS)),xsm_part_b) \
+                   $(if $(filter a,$(SIGNOFF_REVS)),xsm_top) $(if $(filter b,$(SIGNOFF_REVS)),xsm_top_b)
 signoff:
 	@for level in xsm_part xsm_top; do $(MAKE) --no-print-directory clean LEVEL=$$level; done
+	rm -rf build/xsm_part_b build/xsm_top_b build/revb build/signoff
 	$(MAKE) --no-print-directory final LEVEL=xsm_part
 	$(MAKE) --no-print-directory final LEVEL=xsm_top
+	$(if $(filter b,$(SIGNOFF_REVS)),$(MAKE) --no-print-directory revb-final LEVEL=xsm_top REV=b)
 	@failed=""; \
-	$(SIGNOFF) run signoff/xsm_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/xsm_part || failed="$$failed xsm_part"; \
-	$(SIGNOFF) run signoff/xsm_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/xsm_top || failed="$$failed xsm_top"; \
-	{ $(OWN_CHECKS); } || failed="$$failed own-checks"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$config || failed="$$failed $$config"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory test-netlist || failed="$$failed netlist-checks"; \
+	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
+	$(if $(filter b,$(SIGNOFF_REVS)),$(MAKE) --no-print-directory equiv-revb REV=b || failed="$$failed equiv-revb"; \
+	$(MAKE) --no-print-directory xor || failed="$$failed xor";) \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+	@echo "sign-off: every configuration passed, and every own check"
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES)) $(BUILD)/times.txt
