@@ -31,9 +31,10 @@ test-early:
 	$(SIGNOFF) run signoff/xsm_part.toml --early build/xsm_part/detail_place/xsm_part.def --out build/ci/xsm_part.early
 	$(SIGNOFF) run signoff/xsm_top.toml --early build/xsm_top/detail_place/xsm_top.def --out build/ci/xsm_top.early
 
-# netlist checks of the routed levels: scan shift, reset from X, equivalence with the RTL.
+# checks of the routed levels: scan shift, reset from X, equivalence with the RTL, and the
+# flat timing and XOR checks on their bad inputs.
 # They run in a make of their own, since which stage and views they read is decided when
 # the makefile is read, and in a clean checkout the flow has written nothing by then.
 .PHONY: test-netlist
 test-netlist:
-	$(MAKE) --no-print-directory scan-shift reset-sim equiv sim-selftest
+	$(MAKE) --no-print-directory scan-shift reset-sim equiv sim-selftest flat-timing-selftest xor-selftest
