@@ -1,9 +1,5 @@
-# Revision B, a metal-only respin of the routed base. With REV=b:
-#   make LEVEL=<level> REV=b revb-synth   synthesis of the patched sources
-#   make LEVEL=<level> REV=b revb         the ECO on the base's routed database
-#   make LEVEL=<level> REV=b revb-final   the base's final stage on the ECO database
-#   make REV=b equiv-revb                 both routed netlists against the patched RTL
-# The base's own stages never run from here: the ECO reads the routed database that exists.
+# Revision B, a metal-only respin of the routed base, is built in build/<level>_b with REV=b.
+# Its ECO reads the base's routed database as it stands: no stage of the base runs from here.
 ifeq ($(REV),b)
 
 .PHONY: revb-synth revb revb-final equiv-revb equiv-revb-selftest
