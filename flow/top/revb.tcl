@@ -32,8 +32,9 @@ set ends {}
 # complement, so column k takes NAND(not column k-1, NOR(its two pulses)). The complement
 # crosses the 285 um to the next column on buffers: one beside the flop, whose QN is weak,
 # and one halfway. Longer segments are faster here, since a BUFx2 at the slow corner costs
-# more in its own delay than in its wire; at 145 um the slew still meets 320 ps. The
-# carry nets keep twice the spacing, which lowers their load.
+# more in its own delay than in its wire. The carry nets run on M6 and M7 at twice the
+# spacing: on the lower layers, or at the least spacing, the far end of a 145 um segment
+# read up to 334 ps of slew against 320, and the router moved more of the spine's wires.
 create_ndr -name revb_carry -spacing {M2:M7 *2}
 set carry ""
 foreach x $column_xs index {0 1 2} {
@@ -45,7 +46,10 @@ foreach x $column_xs index {0 1 2} {
   } else {
     set far [eco_repeat $carry $carry_from [list $x $spine_y] 150.0 column${index}_carry]
     foreach net [$block getNets] {
-      if {[string match revb_column${index}_carry_* [$net getName]]} { assign_ndr -ndr revb_carry -net [$net getName] }
+      if {[string match revb_column${index}_carry_* [$net getName]]} {
+        assign_ndr -ndr revb_carry -net [$net getName]
+        set_net_routing -layers M6-M7 [get_nets [$net getName]]
+      }
     }
     set data [eco_gate NAND2x1 $x $spine_y column${index}_d [list A $far B $none]]
   }
