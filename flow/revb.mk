@@ -23,9 +23,10 @@ endif
 REVB_COMMON = tools/tools.mk flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) \
   $(if $(REVB_PART_VIEWS),$(wildcard $(REVB_PART_VIEWS)/*.lef $(REVB_PART_VIEWS)/*.lib))
 
+# revb-final makes the synthesized netlist too, which sign-off and the equivalence read
 revb-synth: $(REVB_BUILD)/synth/done
 revb: $(REVB_BUILD)/revb/done
-revb-final: $(REVB_BUILD)/final/done
+revb-final: $(REVB_BUILD)/synth/done $(REVB_BUILD)/final/done
 
 # the recipes below run in the revision B folder and, at the top, on its partition views
 $(REVB_BUILD)/%: BUILD := $(REVB_BUILD)
@@ -119,6 +120,7 @@ define revb_equiv
 endef
 
 equiv-revb: $(REVB_TREE_DEP)
+	@$(MAKE) --no-print-directory revb-final LEVEL=xsm_top REV=b
 	$(call revb_equiv,xsm_part)
 	$(call revb_equiv,xsm_top)
 
