@@ -49,7 +49,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          if answer:
              kinds = special or {}
              for index, beat in enumerate(answer):
-@@ -255,6 +273,17 @@
+@@ -255,6 +273,25 @@
              self.acknowledgements += 1
          return len(beats)
  
@@ -64,10 +64,18 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +                self.status_reads.append(dict(beat=first + 2 + order, packet=packet, order=order, low=low,
 +                                              high=high))
 +
++    def lose_acknowledgement(self):
++        """The last acknowledgement waits behind a stopped port and is cut by a core reset."""
++        del self.acks[-1]
++        while self.acks and not self.acks[-1][0]:
++            del self.acks[-1]
++        self.acknowledgements -= 1
++        self.status_reads = [read for read in self.status_reads if read["beat"] < len(self.acks)]
++
      def send(self, stream, operations, **options):
          beats = self.command(stream, operations, **options)
          self.op(OP_SEND, 1)
-@@ -289,13 +318,16 @@
+@@ -289,13 +326,16 @@
  
      def at(self, line):
          self.op(OP_WAIT_LINE, line)
@@ -84,7 +92,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          targets = range(PARTITIONS) if stream == ALL else [stream] if stream < PARTITIONS else []
          position = 0
          for write, address, data in operations:
-@@ -337,8 +369,11 @@
+@@ -337,8 +377,11 @@
                  self.core_reset_model(assert_line, max(releases) + 4)
                  if first_access:
                      self.op(OP_ARM_FIRST_ACCESS)
@@ -96,7 +104,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.resets.append((kind, assert_line, releases))
  
      def check_arrived(self):
-@@ -357,6 +392,7 @@
+@@ -357,6 +400,7 @@
  
      def stall(self, mode, low=1, high=1):
          self.op(OP_STALL, mode, (low << 16) | high)
@@ -104,7 +112,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      def hold(self, first_line, last_line, during=()):
          """Stop the context port over [first_line, last_line) and check the egress order of the drain.
-@@ -412,7 +448,7 @@
+@@ -412,7 +456,7 @@
                  raise ScheduleError(f"{self.name}: partition {feed} has no window at line {segment.first_line}")
              result = model.run_partition(stream, registers["window"], writes, average_count=registers["average_count"],
                                           cfar_scale=registers["cfar_scale"], cfar_guard=registers["cfar_guard"],
@@ -113,7 +121,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              segment.results[feed] = result
              segment.timelines[feed] = timeline
  
-@@ -487,23 +523,154 @@
+@@ -487,23 +531,154 @@
                      scan_line = scans[last_pair]
                      tolerant = self.tolerant_from is not None and scan_line is not None \
                          and scan_line + SCAN_LINES >= self.tolerant_from
@@ -271,7 +279,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      def place_hold(self, first_line, last_line, acks, entry):
          """Count the scans waiting when the port restarts, and keep every other scan clear of the hold."""
          waiting = [0] * PARTITIONS
-@@ -542,6 +709,8 @@
+@@ -542,6 +717,8 @@
              following = self.segments.index(segment) + 1
              last = self.segments[following].first_line if following < len(self.segments) else end_line
              self.model_segment(segment, segment.last_line if segment.truncate else last)
@@ -280,7 +288,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.expect_scans()
          for segment in self.segments:
              if segment.check is not None:
-@@ -574,7 +743,9 @@
+@@ -574,7 +751,9 @@
                  if self.tolerant_from is None:
                      special.pop(1)
                  self.send(feed, reads, special=special)
@@ -290,7 +298,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.wait_acks()
          self.op(OP_WAIT_CYCLES, 64)
          self.op(OP_END)
-@@ -582,6 +753,9 @@
+@@ -582,6 +761,9 @@
      # output
  
      def write(self):
@@ -300,7 +308,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          late = [a for code, a, _ in self.script if code == OP_WAIT_LINE and a >= self.lines]
          if late:
              raise ScheduleError(f"{self.name}: waits for tap line {late[0]}, past the {self.lines} lines")
-@@ -826,6 +1000,7 @@
+@@ -826,6 +1008,7 @@
      full = 5
      case = Case("records", 303, HALF * (full + 13) + 64, phase=9)
      floor = tone_level(1500) // 4
@@ -308,7 +316,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for feed in range(PARTITIONS):
          bins = spread_bins(case.rng, 32, 12)
          case.signal(feed, 0, HALF * full, Carriers(case.rng, bins, case.rng.uniform(1500, 2200, 32), noise=300))
-@@ -833,6 +1008,7 @@
+@@ -833,6 +1016,7 @@
          bins = spread_bins(case.rng, extra, 12)
          case.signal(feed, HALF * full, HALF * (full + 3), Carriers(case.rng, bins, case.rng.uniform(1500, 2200, extra),
                                                                        noise=300))
@@ -316,7 +324,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          bins = spread_bins(case.rng, 36, 12)
          case.signal(feed, HALF * (full + 3), case.lines, Carriers(case.rng, bins, case.rng.uniform(1500, 2200, 36),
                                                                    noise=300))
-@@ -860,7 +1036,7 @@
+@@ -860,7 +1044,7 @@
              if len(scan.records) != 32 or scan.dropped:
                  raise ScheduleError(f"records: scan at {scan.timestamp} of feed {feed} flags {scan.flagged}, not 32")
          for scan in scans[full:full + 2]:
@@ -325,7 +333,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                  raise ScheduleError(f"records: scan at {scan.timestamp} of feed {feed} flags {scan.flagged}")
      return case
  
-@@ -1145,11 +1321,163 @@
+@@ -1145,11 +1329,171 @@
          for feed in range(PARTITIONS):
              for scan in segment.results[feed].scans:
                  found = {record.bin for record in scan.records}
@@ -454,10 +462,18 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case.timed(line - 55, 5, normal)
 +    case.timed(line + 312, 0, normal)
 +
-+    # a core reset alone clears it, and the first access after the release reads 0
++    # A core reset alone clears it, and the first access after the release
++    # reads 0. The port is stopped with an acknowledgement waiting, which the
++    # reset must take off context_tvalid and lose.
 +    reset_line = HALF * 12 + 200
++    case.at(reset_line - 24)
++    case.stall(STALL_HOLD)
++    case.send(TOP, [(0, model.TOP_ID, 0)])
++    case.op(OP_WAIT_SENT, 0, 48)
++    case.lose_acknowledgement()
 +    case.reset(CORE, reset_line, reset_line + RESET_LINES, assert_phase=case.release_phase(1),
 +               release_phase=case.release_phase(1), first_access=[(TOP, [(0, model.TOP_STATUS, 0)])])
++    case.stall(STALL_NONE)
 +    epoch = reset_line + RESET_LINES + 4
 +    case.timed(epoch + 40, ALL, normal)
 +
@@ -490,7 +506,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  RUNS = {
      "workload": workload,
      "registers": registers,
-@@ -1161,6 +1489,8 @@
+@@ -1161,6 +1505,8 @@
      "wander": wander,
      "full_scale": full_scale,
      "egress": egress,
