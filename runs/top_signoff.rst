@@ -125,7 +125,7 @@ Third whole run (run 31)
 ------------------------
 
 On the layout of run 30, with the two open items listed, the whole run took 108 minutes
-at four workers (``signoff/xsm_top.txt``). Every check passed but the two listed ones:
+at four workers (``signoff/xsm_top.run31.txt``). Every check passed but the two listed ones:
 
 .. code-block:: text
 
@@ -138,3 +138,29 @@ at four workers (``signoff/xsm_top.txt``). Every check passed but the two listed
 
 Hold slack +5.0 ps, power 816.7 mW on the workload with six partitions, cell area 5,894
 um2, DRC and LVS clean with the partitions merged. ``runs/signoff.csv`` holds its figures.
+
+Fourth whole run (run 36)
+-------------------------
+
+On the layout of run 35 (M7 straps placed from each partition, the port ECO retuned,
+``top_clock.rst``), the whole run took 110 minutes at four workers
+(``signoff/xsm_top.run36.txt``). The drop check passes now, and every check passed but
+the listed setup miss and the record check:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.051773 ns (at least 0), context_tready to u_context_builder.u_egress.context_tdata[20]$_DFFE_PP_/D; 77 of 20678 endpoints miss, by 3.582 ns in all
+   PASS  ir           2 of 2 items passed
+   FAIL  record       18 of 19 items passed
+           fail cell_area_um2: 6044, recorded as 5894 (within 118)
+   SIGNOFF FAIL xsm_top (not signed off): 28 passed; failed: record; open: slack
+
+The record check failed because ``runs/signoff.csv`` still held run 31's cell area; the
+file now holds run 36's figures. The 77th end is not the ready's: ``scan_in[8]`` to the
+first flop of chain 8 missed by 0.8 ps behind a hold cell that kept 149 ps of hold, and
+the flow had read +0.2 ps there. The port ECO stage now takes such a cell off any port
+end short of 5 ps of setup that keeps 20 ps of hold in every scene (run 37).
+
+Hold slack +3.0 ps, power 816.2 mW, cell area 6,044 um2, drop 1.82% on VDD and 1.60% on
+VSS, DRC and LVS clean with the partitions merged.
