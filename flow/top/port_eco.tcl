@@ -58,6 +58,28 @@ puts "hold ends from input ports after repair: [llength [port_hold_ends]]"
 
 # the ready's fan-out behind the padding is sized again for setup, hold kept at its margin
 repair_timing -setup -setup_margin 0 -hold_margin 3
+
+# Other input ports keep 5 ps of setup over the gap to sign-off: on such an end that keeps
+# 20 ps of hold in every scene, the first hold cell comes out. The repair above left
+# scan_in[8] at +0.2 ps behind a hold cell with 149 ps of hold at SS, and sign-off read
+# -0.8 ps there (run 36).
+set spared {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 5] {
+  set start [$path startpoint]
+  if {![$start is_top_level_port] || [get_full_name $start] eq "context_tready"} continue
+  set hold [lindex [find_timing_paths -to [$path endpoint] -path_delay min] 0]
+  if {$hold eq "" || [sta::time_sta_ui [$hold slack]] < 20} continue
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    if {[string match hold* $name] && $name ni $spared} {
+      lappend spared $name
+      break
+    }
+  }
+}
+puts "hold cells taken off port ends short of setup: [llength $spared] ($spared)"
+if {[llength $spared]} { remove_buffers {*}$spared }
 puts "hold ends from input ports after setup repair: [llength [port_hold_ends]]"
 
 # Slew at the tap inputs. Each tap input crosses its partition to the tap FIFO in the
