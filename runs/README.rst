@@ -411,6 +411,28 @@ that explains a row is named in its last column.
      - 0
      - 6,044
      - top_clock.rst
+   * - 36
+     - xsm_top
+     - run 35, whole sign-off
+     - sign-off, FAIL (record)
+     - -51.8
+     - -3,582
+     - +3.0
+     - 0
+     - 0
+     - 6,044
+     - top_signoff.rst
+   * - 37
+     - xsm_top
+     - run 35, port ECO takes a hold cell off ``scan_in[8]``
+     - routed; ``--only slack``
+     - -49.1
+     - -3,382
+     - +3.2
+     - 0
+     - 0
+     - 6,044
+     - top_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup
@@ -421,5 +443,6 @@ Pictures of the placed levels: ``xsm_part.placed.png`` (run 8), ``xsm_top.placed
 (run 10, the whole die, where top cells are too small to show) and
 ``xsm_top.placed.zoom.png`` (run 10, the east half of the spine and the east strip).
 Pictures of the routed levels: ``xsm_part.routed.png`` (run 18), ``xsm_top.routed.png``
-(run 30) and ``xsm_top.routed.zoom.png`` (run 30, the same window as the placed zoom, with
-the top's M6 wires across the east partitions beside the spine).
+(run 37) and ``xsm_top.routed.zoom.png`` (run 37, the same window as the placed zoom, with
+the top's M6 wires across the east partitions beside the spine), and revision B's top in
+the same window, ``xsm_top_b.routed.zoom.png`` (its ECO on run 37).
