@@ -73,7 +73,9 @@
       "+test=reset_sweep",
       "+test=wander",
       "+test=full_scale",
-      "+test=egress"
+      "+test=egress",
+      "+test=cfar_dc",
+      "+test=overflow"
     ],
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps"

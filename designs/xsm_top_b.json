@@ -85,7 +85,9 @@
       "+test=reset_sweep",
       "+test=wander",
       "+test=full_scale",
-      "+test=egress"
+      "+test=egress",
+      "+test=cfar_dc",
+      "+test=overflow"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,6 +3,9 @@ REVB_TREE    := build/revb/tree
 REVB_COPY    := rtl tb tests model designs scripts
 REVB_PATCHES  = $(sort $(wildcard eco/revb/rtl/*.patch)) $(sort $(wildcard eco/revb/tb/*.patch))
 
+# the content of everything the tree is made from, kept in the tree
+REVB_SOURCES_HASH = $(shell find $(REVB_COPY) eco/revb -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-64)
+
 .PHONY: revb-tree
 revb-tree:
 	@rm -rf $(REVB_TREE)
@@ -15,3 +18,4 @@ revb-tree:
 	done
 	@if [ -n "$$(find $(REVB_TREE) -name '*.rej' -print -quit)" ]; then \
 	  echo "revb-tree: rejected hunks"; find $(REVB_TREE) -name '*.rej'; exit 1; fi
+	@echo $(REVB_SOURCES_HASH) > $(REVB_TREE)/sources.sha256

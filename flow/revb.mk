@@ -8,9 +8,9 @@ BASE_BUILD := build/$(LEVEL)
 REVB_BUILD := build/$(LEVEL)_b
 REVB_TREE  := build/revb/tree
 
-# The tree is made again only when it is missing or older than an RTL patch, since benches of
-# revision B may be reading it.
-REVB_TREE_STALE := $(if $(wildcard $(REVB_TREE)/$(RTL_PACKAGE)),$(shell find eco/revb/rtl -name '*.patch' -newer $(REVB_TREE)/$(RTL_PACKAGE)),missing)
+# The tree is made again only when the content of a patch or of a copied source has changed,
+# since benches of revision B may be reading it.
+REVB_TREE_STALE := $(if $(filter $(REVB_SOURCES_HASH),$(shell cat $(REVB_TREE)/sources.sha256 2>/dev/null)),,stale)
 REVB_TREE_DEP   := $(if $(REVB_TREE_STALE),revb-tree)
 
 # the same file order as the base: the package first, then every module by name
