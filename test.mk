@@ -3,7 +3,7 @@
 
 include scripts/sim/sim.mk
 
-test: test-model test-bench checks-selftest gate-selftest test-flow floorplan-check test-netlist test-early
+test: test-model test-bench checks-selftest gate-selftest test-flow floorplan-check test-netlist test-early test-revb
 
 test-model:
 	python3 model/test_model.py
@@ -38,3 +38,12 @@ test-early:
 .PHONY: test-netlist
 test-netlist:
 	$(MAKE) --no-print-directory scan-shift reset-sim equiv sim-selftest flat-timing-selftest xor-selftest
+
+# revision B: its bench on the patched sources, then both levels' ECOs on the routed base
+.PHONY: test-revb
+test-revb:
+	$(MAKE) --no-print-directory revb-tree
+	$(SIGNOFF) run signoff/xsm_top_b.toml --only lock,design,bench --out build/ci/xsm_top_b.function
+	$(SIGNOFF) run signoff/xsm_part_b.toml --only lock,design,bench --out build/ci/xsm_part_b.function
+	$(MAKE) --no-print-directory revb-final LEVEL=xsm_top REV=b
+
