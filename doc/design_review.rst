@@ -164,7 +164,7 @@ clock was built, again by a reader with only the requirements and the plan.
        their clock within about 364 ps at SS. A root buffer at the pin, a
        longer buffer distance and a trunk of placed BUFx24 stages were tried
        (runs/top_clock.rst) and none came under the stock tree. Still open
-     - Run records of runs 32 to 35; the miss stands in the open items
+     - Runs 32 to 37; the miss stands in the open items
    * - CF-2
      - The drop check's worst nodes sat at the centres of columns 1 and 2,
        where the M7 straps at the die's pitch fell up to 2.7 um from the
@@ -207,7 +207,7 @@ clock was built, again by a reader with only the requirements and the plan.
      - The partition's ports keep a minimum input and output delay of 0
        against its mean arrival (its SDC); flat timing judges hold across
        the boundary at both corners
-     - Flat timing: hold +5.3 ps between registers at FF
+     - Flat timing: hold +4.7 ps between registers at FF (run 35)
    * - CR-3
      - The trunk's arms are 300 and 269 um, not 285, and the first 175 um
        cross a partition where no buffer can stand

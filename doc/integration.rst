@@ -9,10 +9,9 @@ partition's views are handed off as well, because the top's netlist instantiates
 parasitics. Revision B, the metal-only respin (plan, "Revision B"), keeps the ports,
 the outline and every instance of the base and is handed off in the same form.
 
-Figures on this page come from the base layouts that sign-off last judged, the top of
-run 30, on which the whole sign-off of run 31 ended with two open items (see "Open"),
-and the partition that run 28 signed off. The top is being rebuilt with a new clock
-distribution, so its clock figures will change.
+Figures on this page come from the base layouts that the flow builds at the commit of
+this file, the top of run 37 (whose layout differs from run 36's, the last whole
+sign-off, by one hold cell on ``scan_in[8]``) and the partition that run 28 signed off.
 
 Views
 -----
@@ -198,12 +197,10 @@ arcs.
 In the shift mode every data port gets 0 to 2,000 ps on its clock. Outputs drive
 10 fF.
 
-.. figures: base run 31, to be updated
+The port registers must stand within 30 ps of the mean arrival. Run 37's layout holds
+them within 12.9 ps (final stage's clock report), with this insertion:
 
-The port registers must stand within 30 ps of the mean arrival. Run 31's layout holds
-them within 9.9 ps at SS (final stage's clock report), with this insertion:
-
-.. list-table:: Clock insertion of the base (run 31's layout, final stage's clock report)
+.. list-table:: Clock insertion of the base (run 37's layout, final stage's clock report)
    :header-rows: 1
 
    * - Clock, registers
@@ -212,15 +209,15 @@ them within 9.9 ps at SS (final stage's clock report), with this insertion:
      - FF, mean
      - FF, range
    * - ``core_clk``, top
-     - 497.3 ps
-     - 484.8 to 508.7 ps
-     - 321.0 ps
-     - 313.1 to 332.9 ps
+     - 522.5 ps
+     - 514.0 to 536.9 ps
+     - 332.4 ps
+     - 319.7 to 346.1 ps
    * - ``sample_clk``, top
-     - 578.3 ps
-     - 568.4 to 587.3 ps
-     - 383.3 ps
-     - 376.6 to 391.0 ps
+     - 570.3 ps
+     - 557.3 to 579.8 ps
+     - 373.7 ps
+     - 367.1 to 380.4 ps
    * - ``core_clk``, inside a partition, from its pin
      - 267.5 ps
      - 254.2 to 286.7 ps
@@ -250,9 +247,10 @@ analysis feeds the grid at these points.
 
 The 3% of drop allowed on each rail is shared between the levels, 2.0% at the top and
 1.0% in the partition, because the two add (plan, "Power"). Both levels' figures take
-the feed points as ideal sources, so they leave out the bumps and the package. At TT on
-the workload, run 31 read 816.7 mW for the top with its six partitions, each partition
-134.1 mW. The SRAM figures in these are the macros' own, so they are estimates.
+the feed points as ideal sources, so they leave out the bumps and the package. Run 36
+read 1.82% on ``VDD`` and 1.60% on ``VSS`` at the top, and run 28 0.67% in the partition.
+At TT on the workload, run 36 read 816.2 mW for the top with its six partitions, each
+partition 134.1 mW. The SRAM figures in these are the macros' own, so they are estimates.
 
 Corners
 -------
@@ -287,9 +285,8 @@ V0), flattened, and fails on any difference. On the base top against itself it t
 5 min 36 s at four threads and 3.1 GB. ``make xor-selftest`` shows the check failing on
 a partition with one cell moved and another swapped to a different threshold.
 
-Revision B's first routed results passed both checks. ``make xor`` found no difference
-from the base top that they were built on, nor did the same check of the partitions,
-and the LEF of each level equals the base's.
+Revision B's ECO on run 37's top passed it: no difference on any of the 16 layers, in
+358 s at four threads. The LEF of each level equals the base's.
 
 Open
 ----
@@ -300,23 +297,13 @@ Open
    * - Item
      - State
    * - Setup at SS on the 76 ends fed by ``context_tready``
-     - Missed by 54.7 ps in run 31, hold met (run 35's layout: −54.8 ps in the port
-       ECO stage's report). With 0 to 440 ps of input delay against the mean arrival,
-       the clock's on-chip variation over about 500 ps of insertion leaves no path
-       that meets setup at SS and hold at FF. A shallower clock at the top, or a
-       shorter external budget for the ready, closes it (plan, "Port budgets")
-   * - Static drop at the top
-     - Closed. Run 31 read 2.39% on ``VDD`` and 2.73% on ``VSS`` against 2%. With the
-       M7 straps over each partition placed from the instance (run 32), sign-off's drop
-       check alone (``--only ir``) reads 1.82% and 1.60%
-   * - Clock distribution of the top
-     - Being redesigned toward the insertion that the ready's window needs (plan,
-       "Port budgets"), so the insertion figures above and the timing models will
-       change
-   * - Revision B views
-     - Made once, from revision B's first routed results, which were built on a base
-       top rebuilt after run 31. They must be made again once both tops carry the
-       new clock distribution
+     - Missed by 51.8 ps in run 36 and 49.1 ps on run 37's layout, hold met. With 0 to
+       440 ps of input delay against the mean arrival, the clock's on-chip variation
+       over about 500 ps of insertion leaves no path that meets setup at SS and hold at
+       FF (plan, "Port budgets"). A chip that drives the ready about 50 ps earlier than
+       its budget allows meets it, and so would a shallower clock in both levels
+   * - Revision B's top
+     - The same miss, inherited from the base; the ECO's own paths meet
    * - Reading the views back
      - No chip-level tool has yet read the views. The top's LEF pins were compared with
        its DEF, not with its GDS
