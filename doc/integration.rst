@@ -72,8 +72,8 @@ The port delays are written against a reference register's clock pin
 (``-reference_pin``), the register that the SDC chose nearest the mean clock arrival
 (see "Clocks").
 
-On copies of the base results, ``make handoff HANDOFF_REVS=a`` took 65 s for both
-levels, in 13 sessions of 1 to 8 s at four threads.
+On run 37's base and its revision B, ``make handoff`` took 118 s for both levels and
+both revisions, in sessions of a few seconds each at four threads.
 
 Pins
 ----
