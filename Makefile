@@ -254,6 +254,7 @@ signoff:
 	$(MAKE) --no-print-directory test-netlist || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
 	$(if $(filter b,$(SIGNOFF_REVS)),$(MAKE) --no-print-directory equiv-revb REV=b || failed="$$failed equiv-revb"; \
+	$(MAKE) --no-print-directory scan-shift reset-sim SIM_REV=b || failed="$$failed netlist-checks-b"; \
 	$(MAKE) --no-print-directory xor || failed="$$failed xor";) \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 	@echo "sign-off: every configuration passed, and every own check"

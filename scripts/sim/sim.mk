@@ -1,17 +1,20 @@
 .PHONY: scan-shift reset-sim equiv flat-timing flat-timing-selftest sim-selftest equiv-stages
 
-SIM_BUILD   := build/sim
+# SIM_REV=b runs the netlist checks on revision B's routed levels
+SIM_REV     ?=
+SIM_LEVEL    = $(1)$(if $(SIM_REV),_$(SIM_REV))
+SIM_BUILD   := build/sim$(if $(SIM_REV),_$(SIM_REV))
 SIM_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 SIM_MODELS  := $(SIM_BUILD)/models/asap7_cells.v
 MACRO_MODELS := $(sort $(wildcard tb/models/fake*.sv))
 
 # the last stage that the flow has written at each level
-last_stage = $(if $(wildcard build/$(1)/final/$(1).def),final,detail_place)
-PART_DEF     := build/xsm_part/$(call last_stage,xsm_part)/xsm_part.def
-TOP_DEF      := build/xsm_top/$(call last_stage,xsm_top)/xsm_top.def
+last_stage = $(if $(wildcard build/$(call SIM_LEVEL,$(1))/final/$(1).def),final,detail_place)
+PART_DEF     := build/$(call SIM_LEVEL,xsm_part)/$(call last_stage,xsm_part)/xsm_part.def
+TOP_DEF      := build/$(call SIM_LEVEL,xsm_top)/$(call last_stage,xsm_top)/xsm_top.def
 PART_NETLIST := $(SIM_BUILD)/netlist/xsm_part.v
 TOP_NETLIST  := $(SIM_BUILD)/netlist/xsm_top.v
-PART_LEF     := $(firstword $(wildcard build/xsm_part/final/xsm_part.lef) build/xsm_part/abstract/xsm_part.lef)
+PART_LEF     := $(firstword $(wildcard build/$(call SIM_LEVEL,xsm_part)/final/xsm_part.lef) build/xsm_part/abstract/xsm_part.lef)
 
 sim_netlists = $(if $(filter xsm_top,$(1)),$(TOP_NETLIST)) $(PART_NETLIST)
 sim_define   = $(if $(filter xsm_top,$(1)),-DXSM_TOP)
@@ -118,8 +121,8 @@ equiv: $(PART_NETLIST) $(TOP_NETLIST) $(EQUIV_BUILD)/xsm_part/in/done $(EQUIV_BU
 FLAT_BUILD := $(SIM_BUILD)/flat_timing
 FLAT_SLOW_LIBS := $(FLOW_CELL_LIBS) $(MACRO_LIBS)
 FLAT_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_CELL_LIBS)) $(MACRO_LIBS)
-FLAT_PART_SPEF := build/xsm_part/final/xsm_part.spef
-FLAT_TOP_SPEF  := build/xsm_top/final/xsm_top.spef
+FLAT_PART_SPEF := build/$(call SIM_LEVEL,xsm_part)/final/xsm_part.spef
+FLAT_TOP_SPEF  := build/$(call SIM_LEVEL,xsm_top)/final/xsm_top.spef
 FLAT_PENDING   := signoff/pending
 FLAT_SCENES    := func.slow func.fast shift.slow shift.fast
 
