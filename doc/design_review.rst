@@ -12,6 +12,7 @@ Two later sets follow the first table. CF-1 to CF-4 came from reading the
 routed top's run records and pictures at closure. CR-1 to CR-9 came from a
 third review of the clock, port budget and power plan before a new top
 clock was built, again by a reader with only the requirements and the plan.
+RB-1 to RB-9 came from a fourth review, of revision B, under the same rule.
 
 .. list-table::
    :header-rows: 1
@@ -257,4 +258,83 @@ clock was built, again by a reader with only the requirements and the plan.
        partition's own fan-out; bench runs ``resets`` and ``reset_sweep``
        measure the first accepted transfer after each reset
      - Bench runs ``resets``, ``reset_sweep``
+
+.. list-table:: Revision B review
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RB-1
+     - A 284 um hop between columns on a spare flop's QN or an x1 gate alone
+       fails slew and setup at SS
+     - serious
+     - Each column carry has a BUFx2 beside the flop and one half way, routed
+       on M6 and M7 at twice the spacing
+     - Revision B top ECO stage's timing: the carries meet setup at SS by
+       143 to 323 ps; sign-off's electrical check
+   * - RB-2
+     - The plan does not say which clock the spine's spare flops are on; one
+       on ``sample_clk`` would catch a one-cycle pulse about one time in four
+     - serious
+     - Every spare flop stands on an ungated ``core_clk`` leaf, and the ECO
+       takes flops only from those
+     - Own spare check: 168 of 168 spare flops on an ungated ``core_clk``
+       leaf; sign-off's crossings check of revision B
+   * - RB-3
+     - The changes need more gates than the plan's table shows (clear
+       strobe, read bit 8, context bit 19, the CFAR's word decodes)
+     - serious
+     - The ECOs use 17 spares in the partition and 30 at the top; the CFAR
+       decode reads the registered word index ``w_word``, aligned with the
+       floor test
+     - Equivalence of both revised netlists with the patched RTL
+   * - RB-4
+     - If the clear were a registered strobe one cycle after the read, a
+       pulse setting the flag at the read's edge would be cleared unread
+     - minor
+     - The clear is the read's own decode in the read's cycle, as for bits
+       5:0 (interface, ``TOP_STATUS``)
+     - Unit run ``top:overflow``: clearing reads swept from three cycles
+       before the flag rises to two after
+   * - RB-5
+     - Equivalence needs the spare flops mapped to the RTL's registers, with
+       their stored polarity
+     - minor
+     - The proof renames each used spare flop to its register in the
+       checker's copy of the netlist; the layout keeps the spare names
+     - ``make equiv-revb REV=b``: both levels equivalent
+   * - RB-6
+     - The reason given for the stages having no reset is that spare flops
+       have none, but no scan flop has a reset pin
+     - minor
+     - The reason is the flush: every partition holds ``record_overflow`` low
+       in reset, so the stages are clear three cycles after any reset starts
+     - Reset simulation of revision B's netlists; bench run ``overflow``
+       (core reset with pulses in flight)
+   * - RB-7
+     - Used spare flops capture new values, so the base's test patterns do
+       not hold for revision B
+     - minor
+     - None needed for the chains, which trace and shift as in the base;
+       patterns come from the revised netlist
+     - Scan shift of revision B's netlists through every chain
+   * - RB-8
+     - Revision B cannot sign off while the base's setup miss stands
+     - minor
+     - The ECO scripts find every cell and net by query and ran again
+       unchanged on each rebuilt base (runs 32 to 37)
+     - The open item ``xsm_top_b:slack:setup/func/SS``
+   * - RB-9
+     - Bit 19 of the state and event indicators has a meaning in the
+       standard, and a scan's own packet may carry the flag only in a later
+       packet, since its drops can trail it
+     - minor
+     - Bit 19 is the bit that the interface reserved for this flag in the
+       base. The interface gives the flag's latency from each partition's
+       pulse, and the bench checks the packets after each drop train
+     - Bench run ``overflow``
 
