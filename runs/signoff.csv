@@ -32,3 +32,19 @@ xsm_top,setup_slack_ns,-0.051773
 xsm_top,synth_cells,19350
 xsm_top,timed_endpoints,41526
 xsm_top,wire_length_um,469080.876
+xsm_part_b,bench_lost_samples,0
+xsm_part_b,bench_steady_from_ns,4584
+xsm_part_b,bench_steady_to_ns,21456
+xsm_part_b,bench_update_cycles,2048
+xsm_part_b,cell_area_um2,15079.75866
+xsm_part_b,core_area_um2,45777.93408
+xsm_part_b,die_area_um2,47692.69632
+xsm_part_b,excepted_endpoints,0
+xsm_part_b,exceptions,2
+xsm_part_b,hold_slack_ns,0.004951
+xsm_part_b,period_ns,0.678
+xsm_part_b,power_mw,134.12493454512324
+xsm_part_b,setup_slack_ns,0.002792
+xsm_part_b,synth_cells,85815
+xsm_part_b,timed_endpoints,78586
+xsm_part_b,wire_length_um,625134.57
