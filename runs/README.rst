@@ -433,6 +433,17 @@ that explains a row is named in its last column.
      - 0
      - 6,044
      - top_signoff.rst
+   * - 38
+     - xsm_part (revision B)
+     - run 18 with the CFAR's ECO on 17 spares, whole sign-off
+     - sign-off, FAIL (record)
+     - +2.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 15,080
+     - revb_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup
