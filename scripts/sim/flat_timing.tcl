@@ -21,7 +21,7 @@ report_parasitic_annotation > $out.annotation.rpt
 
 # The SDC counts each port budget from the register nearest the mean clock arrival of the
 # registers it finds. Here it would find the partitions' registers too, which the top's
-# sign-off sees only as blocks, so the helper's register list is cut to the top's own each
+# sign-off sees only as blocks, so the budget procedures' register list is cut to the top's own each
 # time the SDC sources it. A session where the list was never cut stops.
 set top_sink_calls 0
 proc top_sinks {clock} {
