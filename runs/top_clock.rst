@@ -43,33 +43,49 @@ ps, spread 11.0 ps).
 
    * - Tree
      - Mean at SS
-     - Spread
+     - Spread at SS
+     - Mean at FF
+     - Spread at FF
      - Finding
    * - stock, run 32
      - 549.8 ps
      - 11.0 ps
+     - 351.5 ps
+     - 18.3 ps
      - the tree builder puts its root in the spine, so the port's BUFx4 drives the 175
        um drop over ``u_part4`` (root stage 104 to 118 ps at SS with an 84 ps slew in),
        then five levels of 38 to 52 ps reach the partition pins (about 310 ps)
    * - BUFx24 beside the pin
      - 577.4 ps
      - 15.3 ps
+     - 372.1 ps
+     - 17.5 ps
      - the builder still puts its own root in the spine ahead of it: one stage more
    * - the same buffer kept untouchable
      - 703.3 ps
      - 15.0 ps
+     - 454.3 ps
+     - 20.3 ps
      - the builder balances around it with longer chains
    * - longest buffer distance 300 um, or non-default rules on every level
      - 549.9 ps
      - 10.7 ps
+     - 351.6 ps
+     - 18.5 ps
      - no change: this tree builder sets its own levels
    * - placed trunk: BUFx24 at the pin, in the spine below it, half way to each
        column and at each column, wide and spaced wires, trees built on the three
        column nets
      - 676.5 ps
      - 181.0 ps
+     - 431.1 ps
+     - 109.1 ps
      - the placed-wire estimate of each 140 to 180 um span is 54 to 129 ps, and the
        gated branches behind the columns were left unbalanced
+
+Spread is the register latencies' range. The clock slew of these trees was not
+recorded, and no tree was taken past placement, so the context port's setup and hold
+were read only on the stock tree (below).
 
 No tree came under the stock one. The stock tree's levels after the root are 38 to 52
 ps each, about what a hand-placed BUFx24 stage gives on a span of that length, and the
