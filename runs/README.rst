@@ -444,6 +444,17 @@ that explains a row is named in its last column.
      - 0
      - 15,080
      - revb_signoff.rst
+   * - 40
+     - xsm_top
+     - run 37's routed ECO database, the ready's 76 ends one tree level earlier
+     - routed, not kept
+     - -94.7
+     - -5,791
+     - +4.9
+     - 0
+     - n/a
+     - not kept
+     - top_clock.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup

@@ -134,4 +134,39 @@ fan-out for setup afterwards with hold kept at 3 ps (run 35).
      - −3.81 ns
      - +4.7 ps
 
+
+Earlier capture of the ready's ends
+-----------------------------------
+
+Run 40 tried the other lever of the plan's derivation on run 37's routed ECO database
+(not kept): the 76 ends went onto two new leaf buffers driven one tree level up, so
+that their clock came earlier, inside the 30 ps allowed for port registers, and the port
+ECO then ran as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Capture clock, SS early
+     - Capture clock, FF late
+     - Setup at SS
+     - Hold at FF
+   * - 37
+     - 484.4 ps
+     - 359.8 ps
+     - −54.8 ps
+     - +4.7 ps
+   * - 40
+     - 456.3 ps
+     - 349.6 ps
+     - −94.7 ps
+     - +4.9 ps
+
+The clock came 28 ps earlier at SS but only 10 ps earlier at FF: a skipped BUFx12f
+stage scales between the corners like a data cell (0.36), not like the whole tree with
+its wires (0.646), which the derivation had assumed. The hold padding on the ready's
+wire therefore stayed (two BUFx2, 68 ps at SS), and setup lost the 28 ps as well. The
+lever needs skew made of wire, not of cells.
+
 The miss stays in the open items with its figure and cause.
+
