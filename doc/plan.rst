@@ -610,11 +610,15 @@ of insertion at SS and 0.065 at FF, and the rest of the measured spread,
 about 29 ps at SS and 12 ps at FF, is the nominal offset of the ready's ends
 from the reference register, which does not shrink with the tree. With only
 the derate part scaling, setup at SS is −46.9 + 0.268 Δ, and the top's
-registers must reach their clock within about 303 ps at SS (196 ps at FF). Setting the ready's 76 capture
-registers 20 ps before the mean, inside the 30 ps allowed for port registers,
-gives the same margin at about 399 ps, but the context outputs leave from the
-same registers, and their hold at FF, with an output delay of 0, loses the 13
-ps that the ready gains.
+registers must reach their clock within about 303 ps at SS (196 ps at FF).
+
+Setting the ready's 76 capture registers 20 ps before the mean, inside the 30
+ps allowed for port registers, would give the same margin at about 399 ps if
+the earlier clock kept the tree's 0.646 between the corners. The context
+outputs leave from the same registers, and their hold at FF, with an output
+delay of 0, would lose the 13 ps that the ready gains. Made by skipping a
+buffer level, the earlier clock scaled like a data cell instead: 28 ps at SS
+gave 10 ps at FF (run 40), so the lever needs skew made of wire.
 
 The top's registers are balanced against the partitions' own registers, whose
 mean insertion is 268 ps at SS behind the partition's clock pin. The clock
