@@ -455,6 +455,17 @@ that explains a row is named in its last column.
      - n/a
      - not kept
      - top_clock.rst
+   * - 39
+     - xsm_top (revision B)
+     - run 37 with the overflow flag's ECO on 30 spares, whole sign-off
+     - sign-off, FAIL (levels)
+     - -51.2
+     - -3,560
+     - +2.9
+     - 0
+     - 0
+     - 6,044
+     - revb_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup

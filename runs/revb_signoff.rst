@@ -30,3 +30,29 @@ a row to compare with on the next run. An earlier start of this run was stopped 
 minutes: the patched tree held the base's bench, because it was made again only when an
 RTL patch was newer than the tree, and eight runs failed on the base's expectations. The
 tree is now made again whenever the content of a patch or a copied source changes.
+
+Top, run 39
+-----------
+
+The first whole run of the revised top, on the ECO of run 37's top with the six revised
+partitions, took 110 minutes at four workers, with ``--record`` so that its figures
+stand in ``runs/signoff.csv`` (``signoff/xsm_top_b.run39.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.051203 ns (at least 0), context_tready to u_context_builder.u_egress.context_tdata[20]$_DFFE_PP_/D; 76 of 20682 endpoints miss, by 3.56 ns in all
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail xsm_part: build/signoff/xsm_part_b/report.json says FAIL
+   PASS  goals        7 of 7 items passed
+   SIGNOFF FAIL xsm_top_b (not signed off): 28 passed; failed: levels; open: slack
+
+The setup miss is the base's, on paths that the ECO does not touch. The levels check
+reads the revised partition's run 38, which failed only its record check; a second
+whole run of the partition, now that its figures are recorded, was not made. No cell was
+added, removed, resized or moved, 224 nets were rerouted (the ECO's 54 and 170 that the
+router moved), drop 1.82% on VDD and 1.60% on VSS, power 816.2 mW, DRC and LVS clean
+with the revised partitions merged.

@@ -15,36 +15,53 @@ xsm_part,setup_slack_ns,0.002839
 xsm_part,synth_cells,85650
 xsm_part,timed_endpoints,78586
 xsm_part,wire_length_um,624632
+xsm_part_b,bench_lost_samples,0
+xsm_part_b,bench_steady_from_ns,4584
+xsm_part_b,bench_steady_to_ns,21456
+xsm_part_b,bench_update_cycles,2048
+xsm_part_b,cell_area_um2,15079.8
+xsm_part_b,core_area_um2,45777.9
+xsm_part_b,die_area_um2,47692.7
+xsm_part_b,excepted_endpoints,0
+xsm_part_b,exceptions,2
+xsm_part_b,hold_slack_ns,0.004951
+xsm_part_b,period_ns,0.678
+xsm_part_b,power_mw,134.125
+xsm_part_b,setup_slack_ns,0.002792
+xsm_part_b,synth_cells,85815
+xsm_part_b,timed_endpoints,78586
+xsm_part_b,wire_length_um,625135
 xsm_top,bench_lost_samples,0
 xsm_top,bench_steady_from_ns,4584
 xsm_top,bench_steady_to_ns,21456
 xsm_top,bench_update_cycles,2048
-xsm_top,cell_area_um2,6044.03694
-xsm_top,core_area_um2,314467.03872
-xsm_top,die_area_um2,319810.08384
+xsm_top,cell_area_um2,6044.04
+xsm_top,core_area_um2,314467
+xsm_top,die_area_um2,319810
 xsm_top,excepted_endpoints,1800
 xsm_top,exceptions,14
 xsm_top,hold_slack_ns,0.002967
 xsm_top,max_delays_ns,5.678
 xsm_top,period_ns,0.678
-xsm_top,power_mw,816.1670826156309
+xsm_top,power_mw,816.167
 xsm_top,setup_slack_ns,-0.051773
 xsm_top,synth_cells,19350
 xsm_top,timed_endpoints,41526
-xsm_top,wire_length_um,469080.876
-xsm_part_b,bench_lost_samples,0
-xsm_part_b,bench_steady_from_ns,4584
-xsm_part_b,bench_steady_to_ns,21456
-xsm_part_b,bench_update_cycles,2048
-xsm_part_b,cell_area_um2,15079.75866
-xsm_part_b,core_area_um2,45777.93408
-xsm_part_b,die_area_um2,47692.69632
-xsm_part_b,excepted_endpoints,0
-xsm_part_b,exceptions,2
-xsm_part_b,hold_slack_ns,0.004951
-xsm_part_b,period_ns,0.678
-xsm_part_b,power_mw,134.12493454512324
-xsm_part_b,setup_slack_ns,0.002792
-xsm_part_b,synth_cells,85815
-xsm_part_b,timed_endpoints,78586
-xsm_part_b,wire_length_um,625134.57
+xsm_top,wire_length_um,469081
+xsm_top_b,bench_lost_samples,0
+xsm_top_b,bench_steady_from_ns,4584
+xsm_top_b,bench_steady_to_ns,21456
+xsm_top_b,bench_update_cycles,2048
+xsm_top_b,cell_area_um2,6043.96
+xsm_top_b,core_area_um2,314467
+xsm_top_b,die_area_um2,319810
+xsm_top_b,excepted_endpoints,1800
+xsm_top_b,exceptions,14
+xsm_top_b,hold_slack_ns,0.002911
+xsm_top_b,max_delays_ns,5.678
+xsm_top_b,period_ns,0.678
+xsm_top_b,power_mw,816.174
+xsm_top_b,setup_slack_ns,-0.051203
+xsm_top_b,synth_cells,19379
+xsm_top_b,timed_endpoints,41534
+xsm_top_b,wire_length_um,470308
