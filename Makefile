@@ -236,8 +236,9 @@ versions:
 # partitions first, since a top's levels check reads its partition's verdict, one run at a
 # time, then the project's own checks, the netlist checks, flat timing and, with revision B,
 # its equivalence and the XOR below M1. Every step runs, and the target fails at the end if
-# one of them failed.
+# one of them failed. Each sign-off run writes its figures to runs/signoff.csv (SIGNOFF_RECORD).
 SIGNOFF_REVS ?= a b
+SIGNOFF_RECORD ?= --record
 SIGNOFF_CONFIGS := $(if $(filter a,$(SIGNOFF_REVS)),xsm_part) $(if $(filter b,$(SIGNOFF_REVS)),xsm_part_b) \
                    $(if $(filter a,$(SIGNOFF_REVS)),xsm_top) $(if $(filter b,$(SIGNOFF_REVS)),xsm_top_b)
 signoff:
@@ -248,7 +249,7 @@ signoff:
 	$(if $(filter b,$(SIGNOFF_REVS)),$(MAKE) --no-print-directory revb-final LEVEL=xsm_top REV=b)
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$config || failed="$$failed $$config"; \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$$config || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory test-netlist || failed="$$failed netlist-checks"; \
