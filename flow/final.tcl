@@ -18,6 +18,10 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics
 write_spef $name.spef
 read_spef $name.spef
+# The port budgets' reference register is the one nearest the mean clock arrival when the
+# SDC is read. Read again on the extracted wires, the choice follows them, as sign-off's
+# does: on run 41's top, the choice made before extraction read the ready's hold 3 ps worse.
+foreach mode {func shift} { read_mode $mode $mode }
 
 report_scene_figures $out/timing.rpt
 report_clock_figures $out/clock.rpt {func_slow func_fast}

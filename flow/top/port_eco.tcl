@@ -49,6 +49,39 @@ foreach path [find_timing_paths -from [get_ports context_tready] -path_delay max
 puts "hold cells taken off the ready's single ends: [llength $trimmed]"
 if {[llength $trimmed]} { remove_buffers {*}$trimmed }
 
+# Hold on the ready's stem made of wire. Between the port buffer and the first gate of the
+# fan-out, one SLVT BUFx12f stands 60 um north along the east strip, so that the stem runs
+# out and back. Wire delay is the same at every corner (one set of extraction rules), so
+# this delay gives 0.52 ps at FF for each ps it costs at SS, where the repair's hold cells
+# give 0.385 (plan, "Port budgets"). On run 37's routed top, with the hold repair below
+# left to pad what remains, it took the ready's setup at SS from -54.8 to -38.1 ps with
+# hold at +0.8 ps at FF; at 50 um hold missed by 3.9 ps, and a BUFx24 there gave less
+# (runs/top_clock.rst, run 41). The cell and both wires are kept from the repairs, which
+# would otherwise take the detour out for setup.
+set detour_north 60.0
+set detour_cell BUFx12f_ASAP7_75t_SL
+proc stem_detour {} {
+  set block [ord::get_db_block]
+  set port_buffer ""
+  foreach term [[[$block findBTerm context_tready] getNet] getITerms] {
+    if {[$term isInputSignal]} { set port_buffer [$term getInst] }
+  }
+  set stem [[$port_buffer findITerm Y] getNet]
+  set loads {}
+  foreach term [$stem getITerms] {
+    if {[$term isInputSignal]} { lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]" }
+  }
+  lassign [location $port_buffer] x y
+  set detour [insert_buffer -load_pins $loads -buffer_cell $::detour_cell \
+    -location [list [expr {$x - 3.0}] [expr {$y + $::detour_north}]] -buffer_name stem_detour -net_name stem_detour]
+  set detour [$block findInst [get_full_name $detour]]
+  $detour setDoNotTouch 1
+  set_dont_touch [list [$stem getName] [[[$detour findITerm Y] getNet] getName]]
+  return $detour
+}
+set detour [stem_detour]
+puts "stem detour: [$detour getName] at [location $detour]"
+
 set ends [port_hold_ends]
 puts "hold ends from input ports: [llength $ends]"
 if {[llength $ends]} {
@@ -132,10 +165,60 @@ detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
 check_wiring
 
 # figures on the final wires, with the reference register chosen on them
-extract_parasitics
-write_spef $::env(STAGE_OUT)/port_eco.spef
-read_spef $::env(STAGE_OUT)/port_eco.spef
-foreach mode {func shift} { read_mode $mode $mode }
+proc extract_and_read {} {
+  extract_parasitics
+  write_spef $::env(STAGE_OUT)/port_eco.spef
+  read_spef $::env(STAGE_OUT)/port_eco.spef
+  foreach mode {func shift} { read_mode $mode $mode }
+}
+extract_and_read
+
+# Guard on the routed wires: the ready's ends keep at least 0.5 ps of hold at FF, which
+# sign-off read within 0.1 ps of this stage on run 41. Short of it, the detour goes further
+# north by the shortfall at about 0.35 ps of hold per um (runs 41), and its two nets are
+# routed again; after two such steps the hold repair pads what is left.
+proc ready_hold {} {
+  set path [lindex [find_timing_paths -from [get_ports context_tready] -path_delay min -scene func_fast] 0]
+  sta::time_sta_ui [$path slack]
+}
+proc route_again {nets} {
+  global route_args
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
+}
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+for {set step 0} {[set hold [ready_hold]] < 0.5} {incr step} {
+  puts "ready's hold at FF on the routed wires: [format %.1f $hold] ps"
+  remove_fillers
+  if {$step < 2} {
+    lassign [location $detour] x y
+    set y [expr {$y + (1.5 - $hold) / 0.35}]
+    $detour setLocation [dbu $x] [dbu $y]
+    detailed_placement
+    puts "stem detour moved to [location $detour]"
+    route_again [list [[$detour findITerm A] getNet] [[$detour findITerm Y] getNet]]
+  } else {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 1.5 -allow_setup_violations -hold_missed_only
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
+  check_wiring
+  extract_and_read
+  if {$step == 2} break
+}
+puts "ready's hold at FF on the routed wires: [format %.1f [ready_hold]] ps"
 source flow/figures.tcl
 report_scene_figures $::env(STAGE_OUT)/timing.rpt
 report_checks -from [get_ports context_tready] -path_delay max -digits 1 -scene func_slow > $::env(STAGE_OUT)/ports.rpt
