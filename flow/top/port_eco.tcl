@@ -50,15 +50,17 @@ puts "hold cells taken off the ready's single ends: [llength $trimmed]"
 if {[llength $trimmed]} { remove_buffers {*}$trimmed }
 
 # Hold on the ready's stem made of wire. Between the port buffer and the first gate of the
-# fan-out, one SLVT BUFx12f stands 60 um north along the east strip, so that the stem runs
-# out and back. Wire delay is the same at every corner (one set of extraction rules), so
-# this delay gives 0.52 ps at FF for each ps it costs at SS, where the repair's hold cells
-# give 0.385 (plan, "Port budgets"). On run 37's routed top, with the hold repair below
-# left to pad what remains, it took the ready's setup at SS from -54.8 to -38.1 ps with
-# hold at +0.8 ps at FF; at 50 um hold missed by 3.9 ps, and a BUFx24 there gave less
+# fan-out, one SLVT BUFx12f stands north along the east strip, so that the stem runs out
+# and back. Wire delay is the same at every corner (one set of extraction rules), so this
+# delay gives about 0.52 ps at FF for each ps it costs at SS, where the repair's hold cells
+# give 0.385 (plan, "Port budgets"). The detour starts 45 um out, short of what hold needs,
+# so that the repairs below size the fan-out behind a short stem; on the routed wires the
+# guard at the end of the stage then moves it out until the ready's ends meet hold. On run
+# 37's routed top that took setup at SS from -54.8 to -35.5 ps with hold at +1.6 ps at FF;
+# started at 60 um with no move, -38.1 and +0.8 ps; a BUFx24 in its place gave less
 # (runs/top_clock.rst, run 41). The cell and both wires are kept from the repairs, which
 # would otherwise take the detour out for setup.
-set detour_north 60.0
+set detour_north 45.0
 set detour_cell BUFx12f_ASAP7_75t_SL
 proc stem_detour {} {
   set block [ord::get_db_block]
@@ -173,10 +175,11 @@ proc extract_and_read {} {
 }
 extract_and_read
 
-# Guard on the routed wires: the ready's ends keep at least 0.5 ps of hold at FF, which
-# sign-off read within 0.1 ps of this stage on run 41. Short of it, the detour goes further
-# north by the shortfall at about 0.35 ps of hold per um (runs 41), and its two nets are
-# routed again; after two such steps the hold repair pads what is left.
+# On the routed wires the ready's ends keep at least 0.5 ps of hold at FF; sign-off read
+# hold within 0.1 ps of this stage's figure on run 41. Short of it, the detour goes further
+# north by the shortfall at about 0.35 ps of hold per um (run 41, 45 to 80 um), aiming at
+# 1.5 ps, and only its two nets are routed again; after two such steps the hold repair pads
+# what is left.
 proc ready_hold {} {
   set path [lindex [find_timing_paths -from [get_ports context_tready] -path_delay min -scene func_fast] 0]
   sta::time_sta_ui [$path slack]
