@@ -56,8 +56,9 @@ if {[llength $trimmed]} { remove_buffers {*}$trimmed }
 # give 0.385 (plan, "Port budgets"). The detour starts 45 um out, short of what hold needs,
 # so that the repairs below size the fan-out behind a short stem; on the routed wires the
 # guard at the end of the stage then moves it out until the ready's ends meet hold. On run
-# 37's routed top that took setup at SS from -54.8 to -35.5 ps with hold at +1.6 ps at FF;
-# started at 60 um with no move, -38.1 and +0.8 ps; a BUFx24 in its place gave less
+# 37's routed top, with the guard aiming at 1.5 ps, that took setup at SS from -54.8 to
+# -35.5 ps with hold at +1.6 ps at FF (sign-off: -33.3 and +0.3 ps); started at 60 um with
+# no move, -38.1 and +0.8 ps (sign-off: -38.1 and +0.9 ps); a BUFx24 in its place gave less
 # (runs/top_clock.rst, run 41). The cell and both wires are kept from the repairs, which
 # would otherwise take the detour out for setup.
 set detour_north 45.0
@@ -175,11 +176,12 @@ proc extract_and_read {} {
 }
 extract_and_read
 
-# On the routed wires the ready's ends keep at least 0.5 ps of hold at FF; sign-off read
-# hold within 0.1 ps of this stage's figure on run 41. Short of it, the detour goes further
-# north by the shortfall at about 0.35 ps of hold per um (run 41, 45 to 80 um), aiming at
-# 1.5 ps, and only its two nets are routed again; after two such steps the hold repair pads
-# what is left.
+# On the routed wires the ready's ends keep at least 2 ps of hold at FF. Sign-off read the
+# ready's hold 0.1 ps above this stage's figure with the detour at 60 um and 1.3 ps below it
+# at 45 um moved out twice (run 41), so the stage keeps that much in hand. Short of it, the
+# detour goes further north by the shortfall at about 0.35 ps of hold per um (run 41, 45 to
+# 80 um), aiming at 3 ps, and only its two nets are routed again; after two such steps the
+# hold repair pads what is left.
 proc ready_hold {} {
   set path [lindex [find_timing_paths -from [get_ports context_tready] -path_delay min -scene func_fast] 0]
   sta::time_sta_ui [$path slack]
@@ -196,19 +198,19 @@ proc route_again {nets} {
 }
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-for {set step 0} {[set hold [ready_hold]] < 0.5} {incr step} {
+for {set step 0} {[set hold [ready_hold]] < 2.0} {incr step} {
   puts "ready's hold at FF on the routed wires: [format %.1f $hold] ps"
   remove_fillers
   if {$step < 2} {
     lassign [location $detour] x y
-    set y [expr {$y + (1.5 - $hold) / 0.35}]
+    set y [expr {$y + (3.0 - $hold) / 0.35}]
     $detour setLocation [dbu $x] [dbu $y]
     detailed_placement
     puts "stem detour moved to [location $detour]"
     route_again [list [[$detour findITerm A] getNet] [[$detour findITerm Y] getNet]]
   } else {
     global_route -start_incremental
-    repair_timing -hold -hold_margin 1.5 -allow_setup_violations -hold_missed_only
+    repair_timing -hold -hold_margin 3 -allow_setup_violations -hold_missed_only
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
