@@ -634,6 +634,31 @@ setup at SS is missed by the least that keeps hold met at every corner (the
 open items give the figure), and hold is padded on those ends by the top's
 port ECO stage.
 
+What that least is depends on the padding's own ratio r of FF to SS delay.
+A branch from the ready to a register with setup s at SS and hold h at FF
+before any padding keeps, once padded to 3 ps of hold,
+
+   setup at SS = s − (3 − h) / r
+
+Each egress register's enable mux takes the ready on two branches: the load
+branch (a NAND, a buffer and the mux's enable input) and the shorter select
+branch (an AND and the mux's other input). With no padding at all, run 41
+measured the load branch of ``context_tdata[44]`` at +2.4 ps setup and
+−10.1 ps hold, and the select branch of ``context_tkeep[6]`` at +16.4 ps and
+−23.3 ps. For the latter the bound is −52 ps with the repair's hold cells
+(r = 0.385), −34 ps at r = 0.52 and −10 ps even with padding made only of
+wire (r = 1). No padding of cells and wires closes the port, which leaves
+the clock's spread as the lever, as derived above.
+
+The port ECO now takes the stem's hold from wire (run 41). An SLVT BUFx12f
+stands north of the port buffer in the east strip, so that the stem runs out
+and back; extraction has one set of rules at every corner, and this detour
+gave about 0.52 ps at FF for each ps at SS. It starts at 45 um, short of
+what hold needs, so that the repairs size the fan-out behind a short stem,
+and on the routed wires a guard moves it out until the ready's ends keep
+2 ps of hold at FF. Setup at SS went from −49.1 ps to −35.1 ps at sign-off
+(run 41, on run 37's routed top), with hold at +1.4 ps.
+
 Three egress structures were measured before (runs 22, 25 and 26 of the run
 table): the ready into a clock gate's enable (setup −62.8 ps, the gate sees
 its edge early), the ready into the load enables of free-running registers

@@ -466,6 +466,18 @@ that explains a row is named in its last column.
      - 0
      - 6,044
      - revb_signoff.rst
+   * - 41
+     - xsm_top
+     - run 37's eco database; the ready's stem takes its hold from an SLVT buffer's detour
+       of wire, moved out on the routed wires (12 variants)
+     - routed; ``--only slack,electrical``
+     - -35.1
+     - -2,401
+     - +1.4
+     - 0
+     - 0
+     - 6,044
+     - top_clock.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup

@@ -168,5 +168,94 @@ its wires (0.646), which the derivation had assumed. The hold padding on the rea
 wire therefore stayed (two BUFx2, 68 ps at SS), and setup lost the 28 ps as well. The
 lever needs skew made of wire, not of cells.
 
+Hold made of wire on the ready's stem
+-------------------------------------
+
+Run 41 took up the padding itself on run 37's routed ECO database: the
+repair's hold cells on the ready's stem (a BUFx4 RVT, 41.3 ps at SS and
+15.9 ps at FF) give 0.385 ps of hold at FF for each ps of setup at SS, while
+wire delay is the same at every corner. Each variant below is the port ECO
+stage run again from the eco stage's database, with its figures on the
+extracted wires; the last column is ``signoff --only slack`` where it was
+run. The worst setup end is a ``context_tdata`` or ``context_tkeep``
+register, the worst hold end ``valid_copy`` or a ``context_tkeep``
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port ECO on the ready's stem
+     - Setup at SS
+     - Hold at FF
+     - Sign-off
+   * - hold cells (run 37, as built)
+     - −54.8 ps
+     - +5.1 ps
+     - −49.1 / +3.2 ps
+   * - no hold padding at all (hold repair kept from setup misses)
+     - +0.2 ps
+     - −23.9 ps
+     -
+   * - SLVT BUFx12f 50 um north, out and back
+     - −27.4 ps
+     - −3.9 ps
+     -
+   * - the same at 55 um
+     - −30.1 ps
+     - −2.6 ps
+     -
+   * - the same at 60 um
+     - −38.1 ps
+     - +0.8 ps
+     - −38.1 / +0.9 ps
+   * - the same at 65 um
+     - −37.5 ps
+     - +0.3 ps
+     -
+   * - the same at 80 um
+     - −47.4 ps
+     - +6.6 ps
+     -
+   * - 45 um and 60 um, the detour routed on M2 and M3 only
+     - −25.3 / −36.6 ps
+     - −4.4 / −0.5 ps
+     -
+   * - SLVT BUFx24 at 60 um and 75 um
+     - −45.9 / −51.8 ps
+     - +5.5 / +8.7 ps
+     -
+   * - 50 um, then hold repair again on the extracted wires (any cells / SLVT only)
+     - −55.3 / −43.8 ps
+     - +7.6 / +6.1 ps
+     -
+   * - 45 um, moved out on the routed wires to 1.5 ps of hold (two moves, to 68.6 um)
+     - −35.5 ps
+     - +1.6 ps
+     - −33.3 / +0.3 ps
+   * - 45 um, moved out to 3 ps of hold (two moves, to 72.6 um), kept
+     - −37.2 ps
+     - +2.6 ps
+     - −35.1 / +1.4 ps
+
+The detour gave about 0.52 ps at FF per ps at SS (the BUFx12f with its
+wires, 21.2 ps at SS and 10.8 ps at FF at 60 um, plus its two wires, 5.9
+and 9.6 ps at SS and 5.0 and 7.9 ps at FF), but each further um costs more than the first:
+between 50 and 80 um hold grew 0.35 ps per um and setup fell about 0.65
+ps. Routing the detour on M2 and M3 only changed nothing measurable, and
+the BUFx24's input load slowed the port buffer. A second hold repair after
+routing overshot to 6 to 8 ps of hold. Starting short and moving the detour
+out on the routed wires let the repairs size the fan-out behind a short stem
+and gave the best figure. Sign-off read the ready's hold 0.1 ps above the
+stage at 60 um and 1.3 ps below it after the moves, so the kept stage aims at
+3 ps and keeps at least 2. Electrical checks pass on the kept layout
+(``signoff --only slack,electrical``).
+
+The variant without padding shows why no padding closes the port: each
+egress register's enable mux takes the ready on a load branch and a shorter
+select branch, and a branch with setup s and hold h before padding keeps
+s − (3 − h) / r once padded with delay of FF-to-SS ratio r. The select branch
+of ``context_tkeep[6]`` (+16.4 ps, −23.3 ps) gives −52 ps with hold cells,
+−34 ps with this detour and −10 ps with wire alone (plan, "Port budgets").
+
 The miss stays in the open items with its figure and cause.
 
