@@ -56,3 +56,22 @@ whole run of the partition, now that its figures are recorded, was not made. No 
 added, removed, resized or moved, 224 nets were rerouted (the ECO's 54 and 170 that the
 router moved), drop 1.82% on VDD and 1.60% on VSS, power 816.2 mW, DRC and LVS clean
 with the revised partitions merged.
+
+Top on run 41's base, run 43
+----------------------------
+
+Run 41 changed the base's port ECO (the ready's stem padded by a detour of wire,
+``runs/top_clock.rst``). Revision B's top ECO was run again on that base
+(``make revb-final LEVEL=xsm_top REV=b``): the same 30 spares and 54 nets, and its
+final stage reads −36.9 ps setup at SS and +2.7 ps hold at FF. Sign-off was run on it
+with ``--only frozen,slack``, not whole (``signoff/xsm_top_b.run43.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.034622 ns (at least 0), context_tready to u_context_builder.u_egress.context_tdata[44]$_DFFE_PP_/D; 76 of 20682 endpoints miss, by 2.37 ns in all
+
+Hold is +1.4 ps. The setup miss is the base's, now −34.6 ps. No whole run of either
+revised level was made on run 41's base, so the whole runs above (38 and 39, on run 37's
+base) are the latest for revision B.
