@@ -72,6 +72,9 @@ with ``--only frozen,slack``, not whole (``signoff/xsm_top_b.run43.txt``):
    OPEN  slack        35 of 36 items passed
            fail setup/func/SS: -0.034622 ns (at least 0), context_tready to u_context_builder.u_egress.context_tdata[44]$_DFFE_PP_/D; 76 of 20682 endpoints miss, by 2.37 ns in all
 
-Hold is +1.4 ps. The setup miss is the base's, now −34.6 ps. No whole run of either
-revised level was made on run 41's base, so the whole runs above (38 and 39, on run 37's
-base) are the latest for revision B.
+Hold is +1.4 ps. The setup miss is the base's, now −34.6 ps. On the same layouts
+``make equiv-revb REV=b`` proved both revised netlists equal to the patched RTL
+(EQUIVALENT, exit 0, 98 s), and ``make xor`` found no difference between the revised
+and the base top on any of the 16 layers below M1 (400 s at four threads). No whole run
+of either revised level was made on run 41's base, so the whole runs above (38 and 39, on
+run 37's base) are the latest for revision B.
