@@ -237,6 +237,8 @@ versions:
 # time, then the project's own checks, the netlist checks, flat timing and, with revision B,
 # its equivalence and the XOR below M1. Every step runs, and the target fails at the end if
 # one of them failed. Each sign-off run writes its figures to runs/signoff.csv (SIGNOFF_RECORD).
+# A configuration counts as passed only on the verdict SIGNOFF PASS in its report: the
+# command's exit status is 0 for an OPEN run too (run 42).
 SIGNOFF_REVS ?= a b
 SIGNOFF_RECORD ?= --record
 SIGNOFF_CONFIGS := $(if $(filter a,$(SIGNOFF_REVS)),xsm_part) $(if $(filter b,$(SIGNOFF_REVS)),xsm_part_b) \
@@ -250,6 +252,7 @@ signoff:
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$$config || failed="$$failed $$config"; \
+	  python3 -B scripts/checks/signoff_verdict.py build/signoff/$$config/report.json || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory test-netlist || failed="$$failed netlist-checks"; \
@@ -258,7 +261,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift reset-sim SIM_REV=b || failed="$$failed netlist-checks-b"; \
 	$(MAKE) --no-print-directory xor || failed="$$failed xor";) \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
-	@echo "sign-off: every configuration passed, and every own check"
+	@echo "sign-off: every configuration ended in SIGNOFF PASS, and every own check passed"
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES)) $(BUILD)/times.txt

@@ -56,6 +56,11 @@ own-checks:
 CHECK_CASE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(REPAIR_LEFS) $(CHECK_CASES)/blocks.lef
 checks-selftest:
 	@mkdir -p $(CHECK_OUT)/selftest
+	@echo "== signoff_verdict.py, an OPEN run, a report without a verdict, a missing report"
+	@! $(CHECK_PYTHON) scripts/checks/signoff_verdict.py $(CHECK_CASES)/verdict_open.json
+	@! $(CHECK_PYTHON) scripts/checks/signoff_verdict.py $(CHECK_CASES)/verdict_none.json
+	@! $(CHECK_PYTHON) scripts/checks/signoff_verdict.py $(CHECK_CASES)/verdict_pass.json $(CHECK_CASES)/no_such_report.json
+	@$(CHECK_PYTHON) scripts/checks/signoff_verdict.py $(CHECK_CASES)/verdict_pass.json
 	@echo "== floorplan.py, partition"
 	@$(CHECK_PYTHON) scripts/checks/expect.py --fail utilization --fail keep-outs --fail "pin sides, signal pins" \
 	  --fail "macro orientation" --fail "scan chains" --fail "scan chain paths" --fail "scan chain clocks" \
