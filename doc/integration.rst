@@ -10,8 +10,10 @@ parasitics. Revision B, the metal-only respin (plan, "Revision B"), keeps the po
 the outline and every instance of the base and is handed off in the same form.
 
 Figures on this page come from the base layouts that the flow builds at the commit of
-this file, the top of run 37 (whose layout differs from run 36's, the last whole
-sign-off, by one hold cell on ``scan_in[8]``) and the partition that run 28 signed off.
+this file, as the clean ``make signoff`` of run 42 built and signed them: the partition,
+unchanged since run 28, and the top of run 41's port ECO. Where a figure is from run 37's
+top, whose layout differs from run 42's only in the ready's hold padding at the east
+edge, it says so.
 
 Views
 -----
@@ -198,7 +200,8 @@ In the shift mode every data port gets 0 to 2,000 ps on its clock. Outputs drive
 10 fF.
 
 The port registers must stand within 30 ps of the mean arrival. Run 37's layout holds
-them within 12.9 ps (final stage's clock report), with this insertion:
+them within 12.9 ps (final stage's clock report), with this insertion; run 42's clock
+report reads every figure below within 0.2 ps of it:
 
 .. list-table:: Clock insertion of the base (run 37's layout, final stage's clock report)
    :header-rows: 1
@@ -285,8 +288,8 @@ V0), flattened, and fails on any difference. On the base top against itself it t
 5 min 36 s at four threads and 3.1 GB. ``make xor-selftest`` shows the check failing on
 a partition with one cell moved and another swapped to a different threshold.
 
-Revision B's ECO on run 37's top passed it: no difference on any of the 16 layers, in
-358 s at four threads. The LEF of each level equals the base's.
+Revision B's ECO passed it on run 37's top, with no difference on any of the 16 layers
+in 358 s at four threads, and again on run 41's top in 400 s. The LEF of each level equals the base's.
 
 Open
 ----
@@ -297,11 +300,11 @@ Open
    * - Item
      - State
    * - Setup at SS on the 76 ends fed by ``context_tready``
-     - Missed by 51.8 ps in run 36 and 49.1 ps on run 37's layout, hold met. With 0 to
-       440 ps of input delay against the mean arrival, the clock's on-chip variation
-       over about 500 ps of insertion leaves no path that meets setup at SS and hold at
-       FF (plan, "Port budgets"). A chip that drives the ready about 50 ps earlier than
-       its budget allows meets it, and so would a shallower clock in both levels
+     - Missed by 35.1 ps in run 42, hold met (+1.4 ps). With 0 to 440 ps of input
+       delay against the mean arrival, the clock's on-chip variation over about 500 ps
+       of insertion leaves no path that meets setup at SS and hold at FF (plan, "Port
+       budgets"). A chip that drives the ready about 36 ps earlier than its budget
+       allows meets it, and so would a shallower clock in both levels
    * - Revision B's top
      - The same miss, inherited from the base; the ECO's own paths meet
    * - Reading the views back

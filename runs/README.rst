@@ -478,6 +478,29 @@ that explains a row is named in its last column.
      - 0
      - 6,044
      - top_clock.rst
+   * - 42
+     - both levels
+     - ``make signoff SIGNOFF_REVS=a`` from a clean clone of 12ba894: both levels rebuilt
+       from synthesis, whole sign-off of each, own checks, netlist checks, flat timing
+     - sign-off: partition PASS, top OPEN (slack)
+     - -35.1
+     - -2,401
+     - +1.4
+     - 0
+     - 0
+     - 6,044
+     - top_signoff.rst
+   * - 43
+     - xsm_top (revision B)
+     - revision B's top ECO on run 41's base
+     - routed; ``--only frozen,slack``
+     - -34.6
+     - -2,370
+     - +1.4
+     - 0
+     - 0
+     - 6,044
+     - revb_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup
@@ -487,7 +510,8 @@ SLVT only for what is left. No partition run needed SLVT, and run 10 used one ce
 Pictures of the placed levels: ``xsm_part.placed.png`` (run 8), ``xsm_top.placed.png``
 (run 10, the whole die, where top cells are too small to show) and
 ``xsm_top.placed.zoom.png`` (run 10, the east half of the spine and the east strip).
-Pictures of the routed levels: ``xsm_part.routed.png`` (run 18), ``xsm_top.routed.png``
-(run 37) and ``xsm_top.routed.zoom.png`` (run 37, the same window as the placed zoom, with
-the top's M6 wires across the east partitions beside the spine), and revision B's top in
-the same window, ``xsm_top_b.routed.zoom.png`` (its ECO on run 37).
+Pictures of the routed levels: ``xsm_part.routed.png`` (run 18, as rebuilt in run 42),
+``xsm_top.routed.png`` (run 42) and ``xsm_top.routed.zoom.png`` (run 42, the same window
+as the placed zoom, with the top's M6 wires across the east partitions beside the spine,
+and at its top edge in the east strip the ready's detour), and revision B's top in the
+same window, ``xsm_top_b.routed.zoom.png`` (its ECO on run 41's base, run 43).

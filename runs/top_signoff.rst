@@ -164,3 +164,40 @@ end short of 5 ps of setup that keeps 20 ps of hold in every scene (run 37).
 
 Hold slack +3.0 ps, power 816.2 mW, cell area 6,044 um2, drop 1.82% on VDD and 1.60% on
 VSS, DRC and LVS clean with the partitions merged.
+
+Clean ``make signoff`` of the base (run 42)
+-------------------------------------------
+
+``make signoff SIGNOFF_REVS=a SIGNOFF_JOBS=8`` ran from a clean clone of commit 12ba894,
+which carries run 41's port ECO (``top_clock.rst``). It rebuilt both levels from
+synthesis, ran the sign-off command on the partition and then the top with ``--record``,
+and then the project's own checks, the netlist checks and flat timing. The partition's
+layout and figures came out as run 28's, and the top's as run 41's, to the last digit
+(``signoff/xsm_part.run42.txt``, ``signoff/xsm_top.run42.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS xsm_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.035089 ns (at least 0), context_tready to u_context_builder.u_egress.context_tdata[20]$_DFFE_PP_/D; 76 of 20678 endpoints miss, by 2.401 ns in all
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN xsm_top (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The target itself ended with exit status 0 and printed that every configuration had
+passed: it read the command's exit status, which is 0 on an OPEN run too. It now reads
+each run's verdict and fails on anything but SIGNOFF PASS
+(``scripts/checks/signoff_verdict.py``, seen to fail on an OPEN run in the checks'
+self-test). The own checks, the netlist checks and flat timing passed; flat timing reads
++2.3 ps setup and +4.7 ps hold between registers, and ``context_tready`` −36.2 ps at SS,
+listed. The whole target took 142 minutes.
+
+The clone stood outside the workspace, where the locked limits are not found, so lock
+was not compared there; ``signoff run --only lock`` passes on both configurations from
+the workspace at the same commit. Record is not judged in a run that writes the figures,
+and ``runs/signoff.csv`` holds this run's. The partition's run took 42 minutes and the
+top's 70 at eight workers.
+
+Top: setup −35.1 ps at SS on the ready's 76 ends, 2.40 ns in all, listed; hold +1.4 ps;
+drop 1.82% on VDD and 1.60% on VSS; power 816.2 mW; cell area 6,044 um2; DRC and LVS
+clean with the partitions merged. Partition: setup +2.8 ps and hold +5.0 ps, drop 0.67%
+and 0.62%, power 134.1 mW.
