@@ -501,6 +501,17 @@ that explains a row is named in its last column.
      - 0
      - 6,044
      - revb_signoff.rst
+   * - 44
+     - xsm_part (revision B)
+     - run 38's layout, the partition's base unchanged since run 18
+     - sign-off, PASS
+     - +2.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 15,080
+     - revb_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup

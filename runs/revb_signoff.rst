@@ -78,3 +78,21 @@ Hold is +1.4 ps. The setup miss is the base's, now −34.6 ps. On the same layou
 and the base top on any of the 16 layers below M1 (400 s at four threads). No whole run
 of either revised level was made on run 41's base, so the whole runs above (38 and 39, on
 run 37's base) are the latest for revision B.
+
+Partition again, run 44
+-----------------------
+
+The revised partition's second whole run, on the same layout as run 38 (the partition's
+base has not changed since run 18), with ``--record``, took 54 minutes at six workers
+beside a CI run (``signoff/xsm_part_b.run44.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS xsm_part_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +2.8 ps and hold +5.0 ps, drop 0.67% on VDD and 0.62% on VSS, power 134.1 mW; its
+figures equal run 38's rows in ``runs/signoff.csv``. The run stood outside the workspace,
+so lock was not compared there; it passes from the workspace.
