@@ -512,6 +512,17 @@ that explains a row is named in its last column.
      - 0
      - 15,080
      - revb_signoff.rst
+   * - 45
+     - xsm_top (revision B)
+     - run 43's layout with run 44's partition
+     - sign-off, OPEN (slack)
+     - -34.6
+     - -2,370
+     - +1.4
+     - 0
+     - 0
+     - 6,044
+     - revb_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup

@@ -96,3 +96,26 @@ beside a CI run (``signoff/xsm_part_b.run44.txt``):
 Setup +2.8 ps and hold +5.0 ps, drop 0.67% on VDD and 0.62% on VSS, power 134.1 mW; its
 figures equal run 38's rows in ``runs/signoff.csv``. The run stood outside the workspace,
 so lock was not compared there; it passes from the workspace.
+
+Top again, run 45
+-----------------
+
+The revised top's second whole run, on run 43's layout (revision B's ECO on run 41's
+base) with run 44's partition, with ``--record``, took 65 minutes at eight workers
+(``signoff/xsm_top_b.run45.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.034622 ns (at least 0), context_tready to u_context_builder.u_egress.context_tdata[44]$_DFFE_PP_/D; 76 of 20682 endpoints miss, by 2.37 ns in all
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF OPEN xsm_top_b (not signed off): 28 passed; open: slack; not applicable: lock, antenna, rebuilt, faults, record
+
+Every check passed but the base's listed setup miss: the layout frozen with no cell
+added, removed, resized or moved, levels on run 44's PASS, hold +1.4 ps, drop 1.82% on
+VDD and 1.60% on VSS, power 816.2 mW, DRC and LVS clean with the revised partitions
+merged. ``runs/signoff.csv`` holds its figures.
