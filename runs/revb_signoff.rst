@@ -75,9 +75,8 @@ with ``--only frozen,slack``, not whole (``signoff/xsm_top_b.run43.txt``):
 Hold is +1.4 ps. The setup miss is the base's, now −34.6 ps. On the same layouts
 ``make equiv-revb REV=b`` proved both revised netlists equal to the patched RTL
 (EQUIVALENT, exit 0, 98 s), and ``make xor`` found no difference between the revised
-and the base top on any of the 16 layers below M1 (400 s at four threads). No whole run
-of either revised level was made on run 41's base, so the whole runs above (38 and 39, on
-run 37's base) are the latest for revision B.
+and the base top on any of the 16 layers below M1 (400 s at four threads). The whole runs on
+this base follow (runs 44 and 45).
 
 Partition again, run 44
 -----------------------
