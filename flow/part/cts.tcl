@@ -3,13 +3,18 @@ source flow/figures.tcl
 load_stage {func shift} {slow fast}
 estimate_parasitics -placement
 
-# One tree of strong buffers on M5 reaches the flops and, through their clock gates, the
-# SRAM and register file clock pins, so the macros sit on the register tree. The skew limit
-# holds the tree under the 20 ps that the tightest units keep after placement.
+# The tree builder builds the tree from the clock pin to the flops and, through their
+# clock gates, the SRAM and register file clock pins, so the macros sit on the register
+# tree. Its cells are SLVT strong buffers, and each leaf drives up to 64 clock pins within
+# 60 um, which keeps the tree to six levels; the skew limit holds it under the 20 ps that
+# the tightest units keep. A tree of matched stages to cluster roots at the centres of
+# equal register counts came out later and with more spread (runs/clock_structure.rst).
 set_routing_layers -signal M2-M5 -clock M4-M5
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -max_skew 20
+unset_dont_use {*_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -sink_clustering_size 64 -sink_clustering_max_diameter 60 -max_skew 20
+set_dont_use {*_ASAP7_75t_SL}
 report_cts -out_file $::env(STAGE_OUT)/cts.rpt
 
 # port budgets now count from the mean arrival at the registers
