@@ -72,13 +72,18 @@ set_io_pin_constraint -pin_names $east_names \
 set west_names {}
 foreach port [get_ports {scan_* core_rst_n sample_rst_n}] { lappend west_names [get_name $port] }
 set_io_pin_constraint -pin_names $west_names -region left:[expr {$spine_low + 0.5}]-[expr {$spine_high - 0.5}]
-# The core_clk tree reaches every partition pin before the top's registers, which wait for
-# the partitions' own 235 ps of tree. Entering at the middle of the die, over u_part4 on
-# M7, it spans half the spine each way: from the west end, the top's registers stood at
-# 740 ps, and 5% OCV on that cost each port and crossing path about 70 ps.
+# The clocks enter on the north edge over the middle column. core_clk stands straight above
+# the middle column's partition clock pins, so that the drop to the root buffer in the
+# spine is the only span without a buffer, and the trunk from there reaches the west and
+# east columns in equal stages (plan, "Clocks and resets").
+set middle_pin_x [microns [lindex [[[$block findInst u_part1] findITerm core_clk] getAvgXY] 1]]
 set_io_pin_constraint -pin_names {core_clk sample_clk} \
-  -region top:[expr {$die_width / 2 - 3}]-[expr {$die_width / 2 + 3}]
+  -region top:[expr {$middle_pin_x - 6}]-[expr {$middle_pin_x + 6}]
 place_pins -hor_layers M6 -ver_layers M7 -min_distance 0.128
+place_pin -pin_name core_clk -layer M7 -location [list $middle_pin_x [expr {$die_height - 0.035}]] \
+  -pin_size {0.032 0.069} -force_to_die_boundary
+place_pin -pin_name sample_clk -layer M7 -location [list [expr {$middle_pin_x - 2.0}] [expr {$die_height - 0.035}]] \
+  -pin_size {0.032 0.069} -force_to_die_boundary
 
 # Each column's tap pins then stand evenly over the span of its partitions' sample pins,
 # where the tap FIFOs hand their words on. Left to place_pins, columns 1 and 2 packed

@@ -14,13 +14,12 @@ write_spef $::env(STAGE_OUT)/port_eco.spef
 read_spef $::env(STAGE_OUT)/port_eco.spef
 foreach mode {func shift} { read_mode $mode $mode }
 
-# Hold on paths from input ports. Their budgets run from 0 to 440 ps (context_tready)
-# against the mean clock arrival. The 5% on-chip variation of the clock over its 500 ps of
-# insertion, which no common-path credit offsets at a port, leaves no window there that
-# meets setup at the slow corner and hold at the fast one (plan, "Port budgets"). A hold
-# miss fails at any clock, so those ends are padded until they meet hold, even where setup
-# then misses; that miss stands in the open items with its figure. Only ends that miss
-# are padded.
+source flow/figures.tcl
+global_route -start_incremental
+
+# Hold on paths from input ports, whose budgets count from the mean clock arrival (plan,
+# "Port budgets"). A hold miss fails at any clock, so only ends that miss are padded, and
+# they are padded until they meet hold.
 proc port_hold_ends {} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 400 -slack_max 0] {
@@ -28,42 +27,159 @@ proc port_hold_ends {} {
   }
   return $ends
 }
-global_route -start_incremental
 
-# Hold cells that earlier stages put in front of single registers on the ready's paths
-# come out first, so that the repair below pads those ends once, to its margin. Run 32
-# kept 24 ps of hold at FF behind two such cells and 28 ps on the port's own wire, and
-# missed setup by 87 ps.
+# Hold cells that earlier stages put on the ready's paths come out first, so that the
+# padding below is sized once, on this stage's wires, and only at the ends that need it.
 set block [ord::get_db_block]
 set trimmed {}
-foreach path [find_timing_paths -from [get_ports context_tready] -path_delay max -group_path_count 400 -slack_max 0] {
+foreach path [find_timing_paths -from [get_ports context_tready] -path_delay max -group_path_count 400 -slack_max 1e6] {
   foreach pin [[$path path] pins] {
     if {[$pin is_top_level_port]} continue
     set name [get_full_name [$pin instance]]
     if {![string match hold* $name] || $name in $trimmed} continue
-    set output [[$block findInst $name] findITerm Y]
-    if {[llength [[$output getNet] getITerms]] != 2} continue
     lappend trimmed $name
   }
 }
-puts "hold cells taken off the ready's single ends: [llength $trimmed]"
+puts "hold cells taken off the ready's paths: [llength $trimmed]"
 if {[llength $trimmed]} { remove_buffers {*}$trimmed }
 
-# Hold on the ready's stem made of wire. Between the port buffer and the first gate of the
-# fan-out, one SLVT BUFx12f stands north along the east strip, so that the stem runs out
-# and back. Wire delay is the same at every corner (one set of extraction rules), so this
-# delay gives about 0.52 ps at FF for each ps it costs at SS, where the repair's hold cells
-# give 0.385 (plan, "Port budgets"). The detour starts 45 um out, short of what hold needs,
-# so that the repairs below size the fan-out behind a short stem; on the routed wires the
-# guard at the end of the stage then moves it out until the ready's ends meet hold. On run
-# 37's routed top, with the guard aiming at 1.5 ps, that took setup at SS from -54.8 to
-# -35.5 ps with hold at +1.6 ps at FF (sign-off: -33.3 and +0.3 ps); started at 60 um with
-# no move, -38.1 and +0.8 ps (sign-off: -38.1 and +0.9 ps); a BUFx24 in its place gave less
-# (runs/top_clock.rst, run 41). The cell and both wires are kept from the repairs, which
-# would otherwise take the detour out for setup.
-set detour_north 45.0
+proc clock_means {} {
+  set block [ord::get_db_block]
+  set all {slow {} fast {}}
+  set branch {}
+  foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {![is_register [$pin instance]]} continue
+    set driver ""
+    set clock_term [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+    foreach term [[$clock_term getNet] getITerms] {
+      if {[$term isOutputSignal]} { set driver [[$term getInst] getName] }
+    }
+    set side ""
+    regexp {^ck_port_([a-z]+)_leaf} $driver -> side
+    foreach corner {slow fast} {
+      set time [clock_arrival $pin func_$corner]
+      if {$time eq ""} continue
+      dict lappend all $corner $time
+      if {$side ne ""} { dict lappend branch $side $corner $time }
+    }
+  }
+  set means {}
+  foreach corner {slow fast} {
+    set times [dict get $all $corner]
+    dict set means all $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  dict for {side corners} $branch {
+    foreach corner {slow fast} {
+      set times [dict get $corners $corner]
+      dict set means $side $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $means
+}
+# Port branches: each chain in front of a branch's registers gets longer or shorter by
+# whole cells. The east branch takes the length at which its worst port path is best, a
+# hold miss counted at what padding it costs at setup; the west branch, whose ports are
+# resets and scan, comes within port_aim of the mean at SS.
+set port_aim -8.0
+proc branch_of {side} {
+  set chain {}
+  set root ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^ck_port_${side}_chain_" [$inst getName]]} { lappend chain $inst }
+    if {[regexp "^ck_port_${side}_root" [$inst getName]]} { set root $inst }
+  }
+  list $chain $root
+}
+proc stage_delay {inst corner} {
+  expr {[clock_arrival [sta::db_to_sta_pin [$inst findITerm Y]] func_$corner] \
+    - [clock_arrival [sta::db_to_sta_pin [$inst findITerm A]] func_$corner]}
+}
+proc worst_slack {args} {
+  set path [lindex [find_timing_paths {*}$args] 0]
+  if {$path eq ""} { return 1e9 }
+  sta::time_sta_ui [$path slack]
+}
+proc port_score {step step_fast cells} {
+  set inputs [get_ports {control_tdata* control_tkeep* control_tlast control_tvalid context_tready}]
+  set outputs [get_ports {control_tready context_tdata* context_tkeep* context_tlast context_tvalid}]
+  set input_setup [expr {[worst_slack -from $inputs -path_delay max -scene func_slow] + 0.95 * $step * $cells}]
+  set input_hold [expr {[worst_slack -from $inputs -path_delay min -scene func_fast] - 1.05 * $step_fast * $cells}]
+  set output_setup [expr {[worst_slack -to $outputs -path_delay max -scene func_slow] - 1.05 * $step * $cells}]
+  set output_hold [expr {[worst_slack -to $outputs -path_delay min -scene func_fast] + 0.95 * $step_fast * $cells}]
+  expr {min($input_setup + min(0.0, $input_hold - 3.0) / 0.52, $output_setup + min(0.0, $output_hold - 3.0) / 0.52)}
+}
+proc add_chain_cells {side first count} {
+  lassign [location $first] x y
+  for {set link 0} {$link < $count} {incr link} {
+    set new [insert_buffer -load_pins [list "[$first getName]/A"] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list $x $y] -buffer_name ck_port_${side}_chain_eco -net_name ck_port_${side}_chain_eco]
+    set first [[ord::get_db_block] findInst [get_full_name $new]]
+    [[$first findITerm Y] getNet] setSigType CLOCK
+  }
+}
+set means [clock_means]
+foreach side {west east} {
+  if {![dict exists $means $side]} continue
+  lassign [branch_of $side] chain root
+  set step 27.0
+  set step_fast 17.0
+  if {[llength $chain]} {
+    set step [expr {[tcl::mathop::+ {*}[lmap inst $chain { stage_delay $inst slow }]] / [llength $chain]}]
+    set step_fast [expr {[tcl::mathop::+ {*}[lmap inst $chain { stage_delay $inst fast }]] / [llength $chain]}]
+  }
+  set offset [expr {[dict get $means $side slow] - [dict get $means all slow]}]
+  set offset_fast [expr {[dict get $means $side fast] - [dict get $means all fast]}]
+  if {$side eq "east"} {
+    set change 0
+    set best [port_score $step $step_fast 0]
+    for {set cells [expr {-[llength $chain]}]} {$cells <= 4} {incr cells} {
+      set score [port_score $step $step_fast $cells]
+      if {$score > $best + 0.5} {
+        set best $score
+        set change $cells
+      }
+    }
+  } else {
+    set change [expr {max(-[llength $chain], int(round(($port_aim - $offset) / $step)))}]
+  }
+  puts [format "%s port registers: %.1f ps at SS and %.1f ps at FF against the mean, %d chain cells of %.1f and %.1f ps; %+d cells" \
+    $side $offset $offset_fast [llength $chain] $step $step_fast $change]
+  if {$change > 0} {
+    set first $root
+    foreach inst $chain {
+      set driver ""
+      foreach term [[[$inst findITerm A] getNet] getITerms] {
+        if {[$term isOutputSignal]} { set driver [[$term getInst] getName] }
+      }
+      if {![string match ck_port_* $driver]} { set first $inst }
+    }
+    add_chain_cells $side $first $change
+  } elseif {$change < 0} {
+    remove_buffers {*}[lmap inst [lrange $chain 0 [expr {-$change - 1}]] { $inst getName }]
+  }
+}
+
+
+# Hold on the ready's stem made of wire, where it needs more than one delay cell gives:
+# a detour of the stem through an SLVT BUFx12f north along the east strip, whose length
+# comes from the hold it has to add (plan, "Port budgets"). It starts at four fifths of
+# it and the guard after routing moves it either way. The cell and its wires are kept from
+# the repairs, which would take the detour out.
 set detour_cell BUFx12f_ASAP7_75t_SL
-proc stem_detour {} {
+set detour_aim 3.0
+proc ready_hold {} {
+  set path [lindex [find_timing_paths -from [get_ports context_tready] -path_delay min -scene func_fast] 0]
+  sta::time_sta_ui [$path slack]
+}
+proc detour_gain {length} {
+  if {$length <= 45.0} { return [expr {11.0 + 0.19 * $length}] }
+  expr {19.5 + 0.35 * ($length - 45.0)}
+}
+proc detour_length {gain} {
+  if {$gain <= 19.5} { return [expr {max(0.0, ($gain - 11.0) / 0.19)}] }
+  expr {45.0 + ($gain - 19.5) / 0.35}
+}
+proc stem_detour {length} {
   set block [ord::get_db_block]
   set port_buffer ""
   foreach term [[[$block findBTerm context_tready] getNet] getITerms] {
@@ -75,15 +191,59 @@ proc stem_detour {} {
     if {[$term isInputSignal]} { lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]" }
   }
   lassign [location $port_buffer] x y
+  set ::stem_origin_y $y
   set detour [insert_buffer -load_pins $loads -buffer_cell $::detour_cell \
-    -location [list [expr {$x - 3.0}] [expr {$y + $::detour_north}]] -buffer_name stem_detour -net_name stem_detour]
+    -location [list [expr {$x - 3.0}] [expr {$y + $length}]] -buffer_name stem_detour -net_name stem_detour]
   set detour [$block findInst [get_full_name $detour]]
   $detour setDoNotTouch 1
   set_dont_touch [list [$stem getName] [[[$detour findITerm Y] getNet] getName]]
   return $detour
 }
-set detour [stem_detour]
-puts "stem detour: [$detour getName] at [location $detour]"
+set unpadded [ready_hold]
+set need [expr {$detour_aim - $unpadded}]
+puts [format "ready's hold at FF before padding: %.1f ps, %.1f ps short of the aim" $unpadded $need]
+set detour ""
+if {$need > [detour_gain 0.0]} {
+  set detour [stem_detour [detour_length [expr {0.8 * $need}]]]
+  puts "stem detour: [$detour getName] at [location $detour]"
+}
+
+# The ready's ends that miss hold each get a delay cell of their own in front of the
+# register, a second where one is not enough, so that the ends short of setup keep their
+# paths bare. A cell on the shared stem would cost every end its delay at SS.
+proc pad_ready_ends {margin} {
+  set padded 0
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -from [get_ports context_tready] -path_delay min -scene func_fast \
+        -group_path_count 400 -slack_max $margin] {
+      lappend pins [$path endpoint]
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+      insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_ready -net_name hold_ready
+      incr padded
+    }
+  }
+  puts "delay cells in front of the ready's ends: $padded"
+}
+pad_ready_ends 3.0
+
+# The tuned port branches move their registers against the rest, which leaves scan paths
+# from them short of hold: every other end that misses hold and has 40 ps of setup gets
+# a delay cell in front of its pin.
+set padded 0
+foreach scene {func_fast shift_fast func_slow shift_slow} {
+  foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 400 -slack_max 2] {
+    if {[get_full_name [$path startpoint]] eq "context_tready"} continue
+    set pin [$path endpoint]
+    set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$setup eq "" || [sta::time_sta_ui [$setup slack]] < 40} continue
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_port -net_name hold_port
+    incr padded
+  }
+}
+puts "delay cells in front of other ends short of hold: $padded"
 
 set ends [port_hold_ends]
 puts "hold ends from input ports: [llength $ends]"
@@ -95,10 +255,8 @@ puts "hold ends from input ports after repair: [llength [port_hold_ends]]"
 # the ready's fan-out behind the padding is sized again for setup, hold kept at its margin
 repair_timing -setup -setup_margin 0 -hold_margin 3
 
-# Other input ports keep 5 ps of setup over the gap to sign-off: on such an end that keeps
-# 20 ps of hold in every scene, the first hold cell comes out. The repair above left
-# scan_in[8] at +0.2 ps behind a hold cell with 149 ps of hold at SS, and sign-off read
-# -0.8 ps there (run 36).
+# Other input ports keep 5 ps of setup over the gap to sign-off: on an end with 20 ps of
+# hold in every scene, the first hold cell comes out.
 set spared {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 5] {
   set start [$path startpoint]
@@ -118,11 +276,9 @@ puts "hold cells taken off port ends short of setup: [llength $spared] ($spared)
 if {[llength $spared]} { remove_buffers {*}$spared }
 puts "hold ends from input ports after setup repair: [llength [port_hold_ends]]"
 
-# Slew at the tap inputs. Each tap input crosses its partition to the tap FIFO in the
-# spine, about 180 um, and only the budgets' BUFx4 drives it, since no cell fits beside a
-# pin over a partition. At the least spacing one such wire read 46 fF and 320.2 ps of slew
-# at sign-off against the limit of 320 ps. These nets are routed again at twice the
-# spacing, which lowers their coupling to their neighbours.
+# Tap inputs cross a partition to the spine with only the budgets' BUFx4 to drive them,
+# since no cell fits over a partition. At twice the spacing their coupling, and so their
+# slew, stays under the limit.
 create_ndr -name tap_spacing -spacing {M2:M7 *2}
 set block [ord::get_db_block]
 set spaced 0
@@ -134,10 +290,9 @@ foreach port [get_ports {tap_data* tap_valid*}] {
   incr spaced
 }
 puts "tap inputs routed again at twice the spacing: $spaced"
-# Spare groups sized at the spares stage held 2.1% of the placed cells; the clock trees,
-# hold repair and the ECOs then add about 17% to the top's cells, which left the spares at
-# 1.86% of the routed cells. Each group takes one more set of gates beside it, inputs on
-# the group's tie-low net, so that the spares hold over 2% of the cells at the end.
+# The trees, hold repair and ECOs add about 17% to the top's cells after the spares stage,
+# so each spare group takes one more set of gates, inputs on its tie-low net, to stay over
+# 2% of the routed cells.
 set added 0
 foreach low [$block getInsts] {
   if {![regexp {^(spare_[0-9]+)_tielo$} [$low getName] -> prefix]} continue
@@ -176,16 +331,10 @@ proc extract_and_read {} {
 }
 extract_and_read
 
-# On the routed wires the ready's ends keep at least 2 ps of hold at FF. Sign-off read the
-# ready's hold 0.1 ps above this stage's figure with the detour at 60 um and 1.3 ps below it
-# at 45 um moved out twice (run 41), so the stage keeps that much in hand. Short of it, the
-# detour goes further north by the shortfall at about 0.35 ps of hold per um (run 41, 45 to
-# 80 um), aiming at 3 ps, and only its two nets are routed again; after two such steps the
-# hold repair pads what is left.
-proc ready_hold {} {
-  set path [lindex [find_timing_paths -from [get_ports context_tready] -path_delay min -scene func_fast] 0]
-  sta::time_sta_ui [$path slack]
-}
+# Guard on the routed wires: the ready's ends keep 2 to 6 ps of hold at FF, since sign-off
+# reads up to 1.3 ps below this stage. A detour moves by the gap to the aim at 0.35 ps a
+# um, and only its nets are routed again; otherwise, or after two moves, delay cells pad
+# what is left of a miss.
 proc route_again {nets} {
   global route_args
   global_route -start_incremental
@@ -198,22 +347,27 @@ proc route_again {nets} {
 }
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-for {set step 0} {[set hold [ready_hold]] < 2.0} {incr step} {
+proc ready_hold_off {hold} {
+  expr {$hold < 2.0 || ($::detour ne "" && $hold > 6.0)}
+}
+for {set step 0} {[ready_hold_off [set hold [ready_hold]]]} {incr step} {
   puts "ready's hold at FF on the routed wires: [format %.1f $hold] ps"
   remove_fillers
-  if {$step < 2} {
+  if {$step < 2 && $detour ne ""} {
     lassign [location $detour] x y
-    set y [expr {$y + (3.0 - $hold) / 0.35}]
+    set y [expr {max($::stem_origin_y + 2.0, $y + ($detour_aim - $hold) / 0.35)}]
     $detour setLocation [dbu $x] [dbu $y]
     detailed_placement
     puts "stem detour moved to [location $detour]"
     route_again [list [[$detour findITerm A] getNet] [[$detour findITerm Y] getNet]]
-  } else {
+  } elseif {$hold < 2.0} {
     global_route -start_incremental
-    repair_timing -hold -hold_margin 3 -allow_setup_violations -hold_missed_only
+    pad_ready_ends 3.0
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
+  } else {
+    break
   }
   filler_placement $fillers
   global_connect
@@ -221,7 +375,7 @@ for {set step 0} {[set hold [ready_hold]] < 2.0} {incr step} {
   detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
   check_wiring
   extract_and_read
-  if {$step == 2} break
+  if {$step == 2 || $detour eq ""} break
 }
 puts "ready's hold at FF on the routed wires: [format %.1f [ready_hold]] ps"
 source flow/figures.tcl
