@@ -132,7 +132,7 @@ $(BUILD)/synth/done: $(BUILD)/synth/inputs.sha256
 
 # layout stages, each from the database of the one before
 STAGE_COMMON = tools/tools.mk flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(if $(PART_VIEWS),$(wildcard $(PART_VIEWS)/*.lef $(PART_VIEWS)/*.lib))
-sourced = $(shell sed -n 's|^source \(flow/[a-z_]*\.tcl\).*|\1|p' $(FLOW_DIR)/$(1).tcl)
+sourced = $(shell sed -n 's#^source \(\(flow\|tools\)/[a-z_]*\.tcl\).*#\1#p' $(FLOW_DIR)/$(1).tcl)
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/done $(if $(PART_VIEWS),$(PART_VIEWS)/done) FORCE
 	$(call hash_inputs,$(STAGE_COMMON) $(FLOW_DIR)/floorplan.tcl $(call sourced,floorplan) $(BUILD)/synth/$(LEVEL).v,$(FLOW_LEFS))

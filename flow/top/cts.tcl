@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/figures.tcl
 source flow/clock_tree.tcl
+source tools/hooks.tcl
 load_stage {func shift} {slow fast}
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -147,7 +148,7 @@ detailed_placement
 
 create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
-set_net_routing -layers M6-M7 [lmap net $trunk_nets { get_nets [$net getName] }]
+hold_nets_on_layers $trunk_nets M6-M7
 
 # The tree builder builds the groups' trees and sample_clk's whole tree. Clock gates are
 # copied down to their leaves, since a gate ahead of a subtree sees its edge early and its
