@@ -69,7 +69,8 @@ checks-selftest:
 	  --flow $(CHECK_CASES)/bad_flow.tcl --limits signoff/xsm_part.limits.toml
 	@echo "== floorplan.py, top"
 	@$(CHECK_PYTHON) scripts/checks/expect.py --fail keep-outs --fail "pin sides, tap_*" \
-	  --fail "pin sides, control_* and context_*" --fail "pin sides, scan_*" --fail "partition orientation" \
+	  --fail "pin sides, control_* and context_*" --fail "pin sides, scan_*" --fail "pin sides, clocks" \
+	  --fail "partition orientation" \
 	  --fail "scan chains" --fail "scan chain order" -- \
 	  $(CHECK_PYTHON) scripts/checks/floorplan.py --def $(CHECK_CASES)/bad_top.def --lef $(CHECK_CASE_LEFS) \
 	  --flow $(CHECK_CASES)/bad_flow.tcl --limits signoff/xsm_top.limits.toml

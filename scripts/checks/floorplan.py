@@ -73,7 +73,7 @@ def edge_of(layout, pin):
     return edges[0] if len(edges) == 1 else None
 
 
-def pin_group(report, layout, label, names, edge, layer=None, span=None):
+def pin_group(report, layout, label, names, edge, layer=None, span=None, columns=None):
     wrong = []
     for name in names:
         pin = layout.design.pins[name]
@@ -84,9 +84,13 @@ def pin_group(report, layout, label, names, edge, layer=None, span=None):
         if placed and span is not None:
             middle = (box[1] + box[3]) / 2
             placed = span[0] <= middle <= span[1]
+        if placed and columns is not None:
+            middle = (box[0] + box[2]) / 2
+            placed = columns[0] <= middle <= columns[1]
         if not placed:
             wrong.append(name)
-    where = f"the {edge} edge" + (f" on {layer}" if layer else "") + (" within the spine" if span else "")
+    where = f"the {edge} edge" + (f" on {layer}" if layer else "") + (" within the spine" if span else "") \
+        + (" over the middle column" if columns else "")
     report.line(f"pin sides, {label}", f"{len(names) - len(wrong)} of {len(names)} on {where}", names and not wrong)
     for name in wrong[:5]:
         pin = layout.design.pins[name]
@@ -102,6 +106,11 @@ def pin_sides(report, layout):
     pin_group(report, layout, "tap_*", [n for n in signals if n.startswith("tap_")], "south", layer="M7")
     pin_group(report, layout, "control_* and context_*", [n for n in signals if n.startswith(("control_", "context_"))], "east")
     pin_group(report, layout, "scan_*", [n for n in signals if n.startswith("scan_")], "west", span=spine(layout))
+    south, north = block_rows(layout)
+    middle = sorted(south, key=lambda name: layout.box(name)[0])[1]
+    low, _, high, _ = layout.box(middle)
+    clocks = [name for name in ("core_clk", "sample_clk") if name in layout.design.pins]
+    pin_group(report, layout, "clocks", clocks, "north", columns=(low, high))
 
 
 def orientation(report, layout):
