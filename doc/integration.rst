@@ -129,7 +129,9 @@ Signal pins stand on the edge of the die, as the top's LEF and DEF give them. Po
 
 Each feed's tap pins stand over its partition column, feeds k and k + 3 side by side.
 The control and context pins face the east strip, the scan and reset pins the west end
-of the spine, and the clocks enter at the middle of the north edge.
+of the spine, and the clocks enter on the north edge over the middle partition column,
+``core_clk`` straight above that column's partition clock pins and ``sample_clk`` 2 um west
+of it.
 
 Clocks
 ------

@@ -550,6 +550,44 @@ the synchronous reset. Clock gates (``ICG``) take ``scan_en`` as their test
 enable. Each SRAM clock pin is gated by its access enable, because the
 macros' Liberty charges energy on every clock edge.
 
+The partition's ``core_clk`` tree is the tree builder's, in SLVT strong
+buffers with leaves of up to 64 clock pins within 60 um: six levels, 208.5 ps
+at SS and 141.5 ps at FF to the registers, 29.5 ps of spread, and every SRAM
+and register file clock pin within 18.3 ps of the registers on its pins (run
+46). Designed trees of matched stages measured later and wider there, since
+the registers lie around and between the macro columns (runs/clock_structure.rst).
+
+At the top, ``core_clk`` enters on the north edge straight over the middle
+column's partition clock pins. The drop to the spine crosses a partition, so
+the port's own driver (the specification's BUFx4) carries it, on M7 at three
+times the width. Two trees start from roots in the spine below it, both
+balanced by construction:
+
+.. list-table:: Top clock trees
+   :header-rows: 1
+
+   * - Tree
+     - Stages
+     - Arrival at SS / FF
+   * - Partition pins
+     - root, a span buffer 142 um west or east, a column buffer 142 um on at the
+       outer or the middle column; spans on M6 at three times the width
+     - 204 to 221 ps / 147 to 160 ps
+   * - Top's registers
+     - root and a binary tree along the spine to 16 tips of equal length, 53.7 um
+       apart; each tip's registers in groups of about 250 clock pins, the tree
+       builder's trees below, clock gates copied to their leaves
+     - mean 397 ps / 286 ps
+   * - Port registers (150)
+     - the nearest tip, a chain of RVT buffers tuned at the port stage, an SLVT
+       root and leaves
+     - within 21 ps of the mean at SS, 13 ps at FF
+
+The top's registers are not balanced against the partitions' registers,
+which stand about 420 ps behind the pin at SS; "Port budgets" derives the
+targets and the offset's cost. ``sample_clk`` keeps the tree builder's tree
+from its pin 2 um west of ``core_clk``.
+
 Port budgets
 ------------
 
@@ -562,102 +600,76 @@ buffer and wire from the east strip's flops to the pins, OCV and the 20 ps
 uncertainty. This is why those flops sit at the east edge.
 
 The budget counts from the mean arrival, but the on-chip variation of the
-clock does not. With 5% early and late derates on every cell and wire of the
-tree, the reference register's clock (the register nearest the mean arrival)
-and the port register's clock each spread between early and late in
-proportion to their insertion delay, and no common-path credit offsets that
-spread at a port. Setup takes the reference late and the port register early,
-hold takes the reverse, so for an input port the sum of setup and hold slack
-at one corner does not depend on the data path:
+clock does not. The reference register's clock (the register nearest the mean
+arrival at every corner) and the port register's clock each spread between
+early and late, and no common-path credit offsets that spread at a port. On
+the routed top the late arrival stands 7.3% above a register's nominal one and
+the early 7.1% below it (5% derates on cells and nets, and the slews they
+carry), at SS and FF alike within a few tenths. Setup takes the reference late
+and the port register early, hold the reverse. With M and M' the mean insertion of the top's registers at SS and FF,
+a and b the port register's offset from the mean at SS and FF, and r and r'
+the reference register's:
 
-   sum = T − D − u\ :sub:`setup` − u\ :sub:`hold` − t\ :sub:`setup` − t\ :sub:`hold` − σ\ :sub:`reference` − σ\ :sub:`register`
+   setup at SS = s\ :sub:`0` − 0.144 M + 0.93 a − 1.07 r
 
-where T is the period, D the input delay (440 ps for ``context_tready``) and σ
-the early-to-late spread of a clock path. The routed top of run 31 gives the
-spreads that the budgets meet.
+   hold at FF = h\ :sub:`0` − 0.144 M' + 0.93 r' − 1.07 b
 
-.. list-table:: Clock spread at the context ports, run 31 (port ECO stage's report)
-   :header-rows: 1
+where s\ :sub:`0` and h\ :sub:`0` hold the period, the input delay, the data
+path, the uncertainty and the register's setup or hold time. The
+specification's port limits give the context ports an input delay from 0 to
+440 ps: setup takes 440 ps and hold 0. On the ready's worst ends of run 50
+s\ :sub:`0` and h\ :sub:`0` are 70.9 ps and 32.8 ps. Where hold falls short,
+padding of FF-to-SS delay ratio ρ costs setup, 1.05 / (0.95 ρ) ps for each ps
+of hold once derated: per-end delay cells give ρ of about 0.5, a detour of the
+stem's wire 0.52, the repair's hold cells 0.385.
 
-   * - Corner
-     - Mean insertion of the top's registers
-     - Reference late to capture early (setup)
-     - Reference early to capture late (hold)
-     - Spread per ps of SS insertion
-   * - SS
-     - 497 ps
-     - 78.3 ps
-     -
-     - 0.157
-   * - FF
-     - 321 ps (0.646 of SS)
-     -
-     - 44.5 ps
-     - 0.090
+With the tree balanced (a, b, r and r' near 0), M' = 0.72 M (the SLVT trees'
+measured ratio; run 42's tree had 0.64) and 5 ps kept at each corner, hold
+needs no padding up to M' = 193 ps, and with padding at ρ = 0.5 setup meets
+while
 
-The same run gives, without the two hold cells that the port ECO put on the
-ready, setup +13.4 ps at SS and hold −20.2 ps at FF on the 76 ends that the
-ready steers. A hold cell gives 0.385 ps at FF for each ps it costs at SS
-(26.7 ps against 69.3 ps on that path), while moving the capture clock gives
-0.646. With Δ the cut in the top's mean insertion at SS, the hold cells that
-keep 3 ps of hold at FF leave
+   0.144 M + 0.318 M' ≤ 127.3 ps, that is M ≤ 341 ps at SS and M' ≤ 246 ps at FF.
 
-   setup at SS = 13.4 + 0.157 Δ − (23.2 − 0.090 Δ) / 0.385 = −46.9 + 0.391 Δ
+That is the pair of targets. Offsets of the port and reference registers move
+it by about a ps for each ps of offset. Run 42's tree, balanced against the partitions'
+registers, put the top's registers at 522.5 ps and 332.4 ps; the spread alone
+then costs 76 ps at SS and 49 ps at FF. Each lever below is counted at its own
+ratio of FF to SS delay.
 
-which is +5 ps at Δ = 133 ps, an insertion of about 364 ps at SS (235 ps at
-FF). That bound is loose. 5% derates give at most 0.10 ps of spread per ps
-of insertion at SS and 0.065 at FF, and the rest of the measured spread,
-about 29 ps at SS and 12 ps at FF, is the nominal offset of the ready's ends
-from the reference register, which does not shrink with the tree. With only
-the derate part scaling, setup at SS is −46.9 + 0.268 Δ, and the top's
-registers must reach their clock within about 303 ps at SS (196 ps at FF).
+- The top's trunk. The root stage was the port's driving cell over the 175 um
+  drop, 104 to 118 ps at SS. With the clock pin straight over the middle
+  column's partition clock pins and the roots in the spine below it, the drop,
+  the root and two matched stages, each a span of 142 um on M6 at three times
+  the width (the root to a span buffer half way to the outer column, the span
+  buffer on to a column buffer at the outer or the middle column), reach the
+  six partition pins at 204 to 221 ps at SS and 147 to 160 ps at FF (run
+  47), wire and SLVT cells at a ratio of 0.72.
+- The partition's tree. SLVT cells with leaves of up to 64 clock pins take the
+  partition's own insertion from 267.5 to 208.5 ps at SS, and 172.3 to 141.5 ps
+  at FF (run 46). Designed trees measured no better (runs/clock_structure.rst).
+- An offset between the levels. The top's registers are no longer balanced
+  against the partitions' registers: their tree starts at the same root and
+  reaches its registers at about 397 ps at SS, while the partitions' registers
+  stand at about 420 ps. The partition interface carries the 23 ps: hold at FF
+  of the top-to-partition paths, the offset's side, kept 19.2 ps on run 47 with
+  about 45 ps of offset, and setup of the partition-to-top paths 111 ps.
+- The top's register tree. A binary tree along the spine reaches 16 tips at
+  the same length from the root, about 300 ps at SS, and the tree builder's
+  trees below the tips add 60 to 110 ps, clock gates included. About two thirds
+  of the top's registers sit behind clock gates, whose own delay at FF is about
+  0.41 of that at SS, against 0.66 to 0.78 for the buffers that balance the
+  other registers; so a register at the mean at SS is not always at the mean at
+  FF, and the reference register is the one nearest at both.
+- The port registers. The 150 registers on the control and context ports hang
+  on a branch of their own from the nearest tip, through a chain of RVT
+  buffers (ratio 0.52) whose length the port stage tunes on extracted wires,
+  whole cells at a time, so that the worst port path, a hold miss counted at
+  its padding's cost, is best. Their window is 30 ps about the mean.
 
-Setting the ready's 76 capture registers 20 ps before the mean, inside the 30
-ps allowed for port registers, would give the same margin at about 399 ps if
-the earlier clock kept the tree's 0.646 between the corners. The context
-outputs leave from the same registers, and their hold at FF, with an output
-delay of 0, would lose the 13 ps that the ready gains. Made by skipping a
-buffer level, the earlier clock scaled like a data cell instead: 28 ps at SS
-gave 10 ps at FF (run 40), so the lever needs skew made of wire.
-
-The top's registers are balanced against the partitions' own registers, whose
-mean insertion is 268 ps at SS behind the partition's clock pin. The clock
-must then reach the six partition pins within about 35 ps at SS (96 ps on the
-loose bound), from a pin at the middle of the north edge, 175 um down to the
-spine over a partition, where no buffer can stand, and 300 um west and 269
-um east along it. The stock tree takes 250 to 260 ps
-there (six levels, runs 31 and 32). Four BUFx24 stages on wide wires take
-about 100 to 140 ps in the best case, so the target is out of reach unless the
-partition's own tree is also made about 70 to 100 ps shallower, which redoes the partition's
-views, hold repair and sign-off (runs/top_clock.rst). Until then the port's
-setup at SS is missed by the least that keeps hold met at every corner (the
-open items give the figure), and hold is padded on those ends by the top's
-port ECO stage.
-
-What that least is depends on the padding's own ratio r of FF to SS delay.
-A branch from the ready to a register with setup s at SS and hold h at FF
-before any padding keeps, once padded to 3 ps of hold,
-
-   setup at SS = s − (3 − h) / r
-
-Each egress register's enable mux takes the ready on two branches: the load
-branch (a NAND, a buffer and the mux's enable input) and the shorter select
-branch (an AND and the mux's other input). With no padding at all, run 41
-measured the load branch of ``context_tdata[44]`` at +2.4 ps setup and
-−10.1 ps hold, and the select branch of ``context_tkeep[6]`` at +16.4 ps and
-−23.3 ps. For the latter the bound is −52 ps with the repair's hold cells
-(r = 0.385), −34 ps at r = 0.52 and −10 ps even with padding made only of
-wire (r = 1). No padding of cells and wires closes the port, which leaves
-the clock's spread as the lever, as derived above.
-
-The port ECO now takes the stem's hold from wire (run 41). An SLVT BUFx12f
-stands north of the port buffer in the east strip, so that the stem runs out
-and back; extraction has one set of rules at every corner, and this detour
-gave about 0.52 ps at FF for each ps at SS. It starts at 45 um, short of
-what hold needs, so that the repairs size the fan-out behind a short stem,
-and on the routed wires a guard moves it out until the ready's ends keep
-2 ps of hold at FF. Setup at SS went from −49.1 ps to −35.1 ps at sign-off
-(run 41, on run 37's routed top), with hold at +1.4 ps.
+The structure's floor lies above the target: the tips are 420 um from the clock
+pin at each end, and the top's registers come at about 397 ps at SS and 286 ps
+at FF. The ready then meets hold at FF with per-end padding and misses setup at
+SS by the amount in the open items.
 
 Three egress structures were measured before (runs 22, 25 and 26 of the run
 table): the ready into a clock gate's enable (setup −62.8 ps, the gate sees

@@ -523,6 +523,83 @@ that explains a row is named in its last column.
      - 0
      - 6,044
      - revb_signoff.rst
+   * - 46
+     - xsm_part
+     - run 42's netlist
+     - sign-off, PASS (28 checks)
+     - +2.5
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 14,855
+     - clock_structure.rst, part_signoff.rst
+   * - 47
+     - xsm_top
+     - run 42's netlist, run 46's partition
+     - port stage, new trunk, register groups on the column buffers
+     - -52.7
+     - -3,055
+     - +3.7
+     - -
+     - 0
+     - -
+     - clock_structure.rst
+   * - 48
+     - xsm_top
+     - same
+     - port stage, register tree along the spine, east port branch
+     - -29.2
+     - -708
+     - +2.3
+     - -
+     - 0
+     - -
+     - clock_structure.rst
+   * - 49
+     - xsm_top
+     - same
+     - port stage, both port branches tuned
+     - -8.8
+     - -58
+     - -11.7
+     - -
+     - 0
+     - -
+     - clock_structure.rst
+   * - 50
+     - xsm_top
+     - same
+     - port stage, groups balanced, RVT port branches
+     - -53.1
+     - -1,561
+     - -0.3
+     - -
+     - 0
+     - -
+     - clock_structure.rst
+   * - 52
+     - xsm_top
+     - same
+     - port stage, no balancing, delay cells at the ready's ends
+     - -5.9
+     - -21
+     - -12.3
+     - -
+     - 0
+     - -
+     - clock_structure.rst
+   * - 55
+     - xsm_top
+     - same
+     - port stage, delay cells at the other ends short of hold (kept)
+     - -5.0
+     - -58
+     - +2.6
+     - -
+     - 0
+     - 5,875
+     - clock_structure.rst, top_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup
