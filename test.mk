@@ -3,7 +3,10 @@
 
 include scripts/sim/sim.mk
 
-test: test-model test-bench checks-selftest gate-selftest test-flow floorplan-check test-netlist test-early test-revb
+# the bench, coverage and mutants read only the RTL, so they run beside the layout flow
+test: test-model checks-selftest gate-selftest
+	$(MAKE) --no-print-directory --output-sync=target -j2 test-bench test-flow
+	$(MAKE) --no-print-directory floorplan-check test-netlist test-early test-revb
 
 test-model:
 	python3 model/test_model.py

@@ -13,6 +13,10 @@ routed top's run records and pictures at closure. CR-1 to CR-9 came from a
 third review of the clock, port budget and power plan before a new top
 clock was built, again by a reader with only the requirements and the plan.
 RB-1 to RB-9 came from a fourth review, of revision B, under the same rule.
+CK-1 to CK-11 came from reading the repository, its run records and pictures
+after the closure runs, and CS-1 to CS-9 from a fifth review, of the clock
+structure and the port budgets' derivation, by a reader with only the
+requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -337,4 +341,140 @@ RB-1 to RB-9 came from a fourth review, of revision B, under the same rule.
        base. The interface gives the flag's latency from each partition's
        pulse, and the bench checks the packets after each drop train
      - Bench run ``overflow``
-
+   * - CK-1
+     - Neither level had a designed clock: each tree was one call of the tree
+       builder with a buffer list and a skew limit
+     - serious
+     - The top builds two trees of matched stages from roots under the clock
+       pin, to the partition pins and along the spine to the register groups,
+       and tunes its port branches (plan, "Clocks and resets"). The partition
+       keeps the builder's tree in SLVT cells with leaves of 64, since five
+       designed trees measured later or wider
+     - Runs 46 to 55 (runs/clock_structure.rst); the partition's tree stays
+       the builder's, which is open
+   * - CK-2
+     - The port's BUFx4 drove the 175 um drop over a partition alone, 104 to
+       118 ps
+     - serious
+     - The pin stands over the middle column's partition pins and the roots
+       in the spine under it, the drop on M7 at three times the width. The
+       drop still takes the specification's BUFx4, since no cell stands over
+       a partition; a pin at the end of a channel was not tried
+     - Run 55: pin to root about 100 ps at SS; partition pins at 204 to 221
+       ps
+   * - CK-3
+     - The partition's tree took 268 ps in seven levels
+     - serious
+     - SLVT strong buffers, leaves of up to 64 clock pins within 60 um: six
+       levels
+     - Run 46: 208.5 ps at SS, spread 29.5 ps, SIGNOFF PASS
+   * - CK-4
+     - The plan's bound took the spread at 0.10 ps per ps of insertion
+     - serious
+     - The derivation takes 7.3% late and 7.1% early as measured on the
+       routed top, so 0.144 ps a ps at each corner, and adds the port and
+       reference registers' offsets
+     - Plan, "Port budgets"
+   * - CK-5
+     - An east-west trunk on M7 cannot be routed across the straps
+     - serious
+     - The spans run on M6 along the spine and only the drop on M7
+     - Run 55 routed with no DRC; sign-off drc of run 56
+   * - CK-6
+     - The earlier capture of the ready's ends nets little
+     - minor
+     - Not used as an earlier capture: the port branch's chain is tuned for
+       the worst port path in and out, hold misses counted at their padding's
+       cost
+     - Run 55's port stage
+   * - CK-7
+     - The wire padding could over-pad once the spread shrinks
+     - minor
+     - The detour's length comes from the hold it must add and the guard
+       moves it either way; needs below one cell's worth get delay cells at
+       the ends
+     - Run 55: no detour, seven delay cells
+   * - CK-8
+     - No SDC set a clock-path slew limit
+     - minor
+     - Not set: the top's trunk wires are built to the tree's own slew aim,
+       and sign-off holds the register clock pins to 60 ps at TT
+     - Sign-off clocks check of runs 46 and 56; a limit at SS is open
+   * - CK-9
+     - Revision B's top ECO rerouted 224 nets to change 54
+     - minor
+     - Not changed in this round: the router reroutes neighbours of the
+       changed nets, and holding the rest as fixed wires was not tried
+     - Open
+   * - CK-10
+     - CI took about 52 minutes against an aim of 30
+     - minor
+     - See the README, "Test"
+     - Open
+   * - CK-11
+     - Comments disagreed with the code or carried run history
+     - minor
+     - The clock and port scripts name their steps and give reasons in a
+       sentence or two; figures stay in the run records
+     - flow/top/cts.tcl, flow/top/port_eco.tcl at this commit
+   * - CS-1
+     - The ready's hold term cannot hold a 440 ps input delay
+     - serious
+     - The specification's port limits give the context ports an input delay
+       from 0 to 440 ps; hold takes 0, setup 440, and the plan says so
+     - Plan, "Port budgets"; sign-off slack check
+   * - CS-2
+     - The targets leave out the port branch, and the plan names no open item
+       for the miss
+     - serious
+     - The plan gives the port registers' offsets and the measured slacks;
+       the miss stands in the open items
+     - Run 55 and sign-off run 56; signoff/pending
+   * - CS-3
+     - 0.146 should be 0.144, the FF spread was not measured, the padding is
+       derated too, and run 42's FF ratio was 0.64
+     - minor
+     - Corrected: 0.144 at both corners, padding cost 1.05 / (0.95 ρ), the
+       ratio of each tree stated
+     - Plan, "Port budgets"
+   * - CS-4
+     - The offset between the levels is given at SS only, with interface
+       slacks from another run
+     - minor
+     - The interface's slacks at both corners are read on run 55's layout in
+       flat timing across both levels
+     - Flat timing on run 55; sign-off run 56
+   * - CS-5
+     - The accumulator write path has no budget against the SRAMs' clock
+     - serious
+     - The partition's tree keeps every SRAM clock pin within 18.3 ps of the
+       registers on its pins, against the own check's 50 ps, and the
+       partition's setup is met
+     - Own clock-tree check and sign-off run 46 (setup +7.7 ps)
+   * - CS-6
+     - A tree balanced at SS can be 13 ps off at FF
+     - minor
+     - Taken in the derivation through r, r', a and b; hold is repaired at
+       both corners in both modes
+     - Sign-off hold of runs 46 and 56
+   * - CS-7
+     - The plan does not describe shift clocking or lockup latches
+     - serious
+     - Each chain stays on one clock (chains 0 to 8 on core_clk, 9 on
+       sample_clk), so no chain crosses clocks and no lockup is needed; the
+       SRAM gates' test enable clocks the macros in shift, which the scan
+       flush does not read
+     - Scan-shift simulation through every chain; shift-mode timing in sign-
+       off
+   * - CS-8
+     - No clock slew limit is stated for SS
+     - serious
+     - As CK-8: not set; the register pins meet sign-off's 60 ps at TT
+     - Open
+   * - CS-9
+     - The trunk's geometry read as one span to the outer pins, and the
+       spine's room is not given
+     - minor
+     - The plan now gives both spans of each path; the spine's room is
+       measured by the routed layout's utilization and DRC
+     - Run 55 routed with no DRC
