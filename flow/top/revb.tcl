@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 source flow/figures.tcl
 source flow/spare_eco.tcl
+source tools/hooks.tcl
 set clock_tree_built 1
 load_stage {func shift} {slow fast}
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -48,7 +49,7 @@ foreach x $column_xs index {0 1 2} {
     foreach net [$block getNets] {
       if {[string match revb_column${index}_carry_* [$net getName]]} {
         assign_ndr -ndr revb_carry -net [$net getName]
-        set_net_routing -layers M6-M7 [get_nets [$net getName]]
+        hold_nets_on_layers [list $net] M6-M7
       }
     }
     set data [eco_gate NAND2x1 $x $spine_y column${index}_d [list A $far B $none]]
