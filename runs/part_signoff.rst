@@ -94,3 +94,19 @@ of figures too, which matched ``signoff.csv`` (``signoff/xsm_part.pass.txt``):
 .. code-block:: text
 
    SIGNOFF PASS xsm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the SLVT clock tree
+------------------------
+
+Run 46 rebuilt the partition's clock tree in SLVT strong buffers with leaves of up to 64
+clock pins (``clock_structure.rst``); only the clock stage's script changed, and every
+later stage ran again on its database. The registers' mean insertion fell from 267.5 to
+208.5 ps at SS and from 172.3 to 141.5 ps at FF, with 29.5 ps of spread and every SRAM
+clock pin within 18.3 ps of its registers. The whole run took 92 minutes at four workers
+beside the top's flow runs (``signoff/xsm_part.run46.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS xsm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``signoff.csv``: setup +7.7 ps and hold +6.8 ps, 132 mW.
