@@ -150,13 +150,21 @@ create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 hold_nets_on_layers $trunk_nets M6-M7
 
-# The tree builder builds the groups' trees and sample_clk's whole tree. Clock gates are
-# copied down to their leaves, since a gate ahead of a subtree sees its edge early and its
-# enable has to be ready by then.
+# The tree builder builds the groups' trees, the trees behind the clock gates, which it
+# leaves unbuilt unless they are named, and sample_clk's whole tree. Clock gates are copied
+# down to their leaves, since a gate ahead of a subtree sees its edge early and its enable
+# has to be ready by then.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set sample_net [[$block findBTerm sample_clk] getNet]
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+}
+puts "clock gates: [llength $gated_nets]"
 unset_dont_use {*_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets [concat [lmap net $group_nets { $net getName }] [list [$sample_net getName]]] \
+clock_tree_synthesis -clk_nets [concat [lmap net $group_nets { $net getName }] [list [$sample_net getName]] $gated_nets] \
   -root_buf [lindex $leaf_cells end] -buf_list $leaf_cells -sink_clustering_size 64 \
   -sink_clustering_max_diameter 60 -max_skew 20 -clone_clock_gates -apply_ndr none
 set_dont_use {*_ASAP7_75t_SL}
