@@ -211,7 +211,7 @@ if {$need > [detour_gain 0.0]} {
 # The ready's ends that miss hold each get a delay cell of their own in front of the
 # register, a second where one is not enough, so that the ends short of setup keep their
 # paths bare. A cell on the shared stem would cost every end its delay at SS.
-proc pad_ready_ends {margin} {
+proc pad_ready_ends {margin cell} {
   set padded 0
   for {set round 0} {$round < 3} {incr round} {
     set pins {}
@@ -221,13 +221,13 @@ proc pad_ready_ends {margin} {
     }
     if {![llength $pins]} break
     foreach pin $pins {
-      insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_ready -net_name hold_ready
+      insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name hold_ready -net_name hold_ready
       incr padded
     }
   }
   puts "delay cells in front of the ready's ends: $padded"
 }
-pad_ready_ends 3.0
+pad_ready_ends 3.0 BUFx2_ASAP7_75t_R
 
 # The tuned port branches move their registers against the rest, which leaves scan paths
 # from them short of hold: every other end that misses hold and has 40 ps of setup gets
@@ -309,9 +309,69 @@ foreach low [$block getInsts] {
   }
 }
 puts "spare gates added to the groups: $added"
+
 global_connect
 
 detailed_placement
+# Cells that the trees and repairs left, once legalized, more than 21 um from every spare
+# group's centre get a group of gates and ties of their own beside them, inputs on its
+# tie-low net.
+proc centre_of_points {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} { dict lappend members $group [cell_centre $inst] }
+}
+set centres [dict values [dict map {group points} $members { centre_of_points $points }]]
+set next_group [expr {[tcl::mathfunc::max {*}[dict keys $members]] + 1}]
+set far {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} continue
+  lassign [cell_centre $inst] x y
+  set nearest 1e9
+  foreach centre $centres {
+    set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+  }
+  if {$nearest > 21.0} { lappend far [list $x $y] }
+}
+set new_groups 0
+while {[llength $far]} {
+  lassign [lindex $far 0] x y
+  lassign [off_macros $x $y 0.6] x y
+  set prefix spare_$next_group
+  set low [place_spare ${prefix}_tielo TIELOx1_ASAP7_75t_R $x $y]
+  set low_net [odb::dbNet_create $block ${prefix}_low]
+  [$low findITerm L] connect $low_net
+  $low setDoNotTouch 1
+  foreach gate $spare_gates {
+    set kind [string tolower [lindex [split $gate _] 0]]
+    set inst [place_spare ${prefix}_${kind}_0 $gate $x $y]
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} { $term connect $low_net }
+    }
+    $inst setDoNotTouch 1
+  }
+  set far [lmap point $far { if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= 16.0} continue; set point }]
+  incr next_group
+  incr new_groups
+}
+puts "spare groups added beside far cells: $new_groups"
+if {$new_groups} {
+  global_connect
+  detailed_placement
+}
 global_route -end_incremental
 detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
 
@@ -333,8 +393,8 @@ extract_and_read
 
 # Guard on the routed wires: the ready's ends keep 2 to 6 ps of hold at FF, since sign-off
 # reads up to 1.3 ps below this stage. A detour moves by the gap to the aim at 0.35 ps a
-# um, and only its nets are routed again; otherwise, or after two moves, delay cells pad
-# what is left of a miss.
+# um, and only its nets are routed again; otherwise, or after two moves, SLVT delay cells,
+# the smallest step, pad what is left of a miss.
 proc route_again {nets} {
   global route_args
   global_route -start_incremental
@@ -362,7 +422,7 @@ for {set step 0} {[ready_hold_off [set hold [ready_hold]]]} {incr step} {
     route_again [list [[$detour findITerm A] getNet] [[$detour findITerm Y] getNet]]
   } elseif {$hold < 2.0} {
     global_route -start_incremental
-    pad_ready_ends 3.0
+    pad_ready_ends 3.0 BUFx2_ASAP7_75t_SL
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
