@@ -572,20 +572,21 @@ balanced by construction:
    * - Partition pins
      - root, a span buffer 142 um west or east, a column buffer 142 um on at the
        outer or the middle column; spans on M6 at three times the width
-     - 204 to 221 ps / 147 to 160 ps
+     - 213 to 219 ps / 157 to 161 ps
    * - Top's registers
      - root and a binary tree along the spine to 16 tips of equal length, 53.7 um
        apart; each tip's registers in groups of about 250 clock pins, the tree
-       builder's trees below, clock gates copied to their leaves
-     - mean 397 ps / 286 ps
+       builder's trees below, and behind every clock gate a tree of its own
+     - mean 443 ps / 311 ps, spread 234 ps / 155 ps
    * - Port registers (150)
      - the nearest tip, a chain of RVT buffers tuned at the port stage, an SLVT
        root and leaves
-     - within 21 ps of the mean at SS, 13 ps at FF
+     - within 18 ps of the mean at SS, 16 ps at FF
 
 The top's registers are not balanced against the partitions' registers,
-which stand about 420 ps behind the pin at SS; "Port budgets" derives the
-targets and the offset's cost. ``sample_clk`` keeps the tree builder's tree
+which stand about 425 ps behind the pin at SS, 18 ps before the top's mean;
+"Port budgets" derives the targets and the offset's cost. The figures are
+those of run 59's final stage. ``sample_clk`` keeps the tree builder's tree
 from its pin 2 um west of ``core_clk``.
 
 Port budgets
@@ -642,34 +643,37 @@ ratio of FF to SS delay.
   the root and two matched stages, each a span of 142 um on M6 at three times
   the width (the root to a span buffer half way to the outer column, the span
   buffer on to a column buffer at the outer or the middle column), reach the
-  six partition pins at 204 to 221 ps at SS and 147 to 160 ps at FF (run
-  47), wire and SLVT cells at a ratio of 0.72.
+  six partition pins at 213 to 219 ps at SS and 157 to 161 ps at FF (run
+  59), wire and SLVT cells at a ratio of 0.73.
 - The partition's tree. SLVT cells with leaves of up to 64 clock pins take the
   partition's own insertion from 267.5 to 208.5 ps at SS, and 172.3 to 141.5 ps
   at FF (run 46). Designed trees measured no better (runs/clock_structure.rst).
-- An offset between the levels. The top's registers are no longer balanced
-  against the partitions' registers: their tree starts at the same root and
-  reaches its registers at about 397 ps at SS, while the partitions' registers
-  stand at about 420 ps. The partition interface carries the 23 ps: hold at FF
-  of the top-to-partition paths, the offset's side, kept 19.2 ps on run 47 with
-  about 45 ps of offset, and setup of the partition-to-top paths 111 ps.
+- An offset between the levels. The top's registers are not balanced against
+  the partitions' registers: their tree starts under the same pin and reaches
+  them at a mean of 443 ps at SS and 311 ps at FF, while the partitions'
+  registers stand at about 425 ps and 300 ps. The partition interface carries
+  the 18 ps and 11 ps, the top's registers the later; flat timing across both
+  levels (run 59) times these paths on both levels' wires.
 - The top's register tree. A binary tree along the spine reaches 16 tips at
   the same length from the root, about 300 ps at SS, and the tree builder's
-  trees below the tips add 60 to 110 ps, clock gates included. About two thirds
-  of the top's registers sit behind clock gates, whose own delay at FF is about
-  0.41 of that at SS, against 0.66 to 0.78 for the buffers that balance the
-  other registers; so a register at the mean at SS is not always at the mean at
-  FF, and the reference register is the one nearest at both.
+  trees below the tips add 60 to 110 ps. About two thirds of the top's
+  registers sit behind clock gates, each with up to 65 registers spread over
+  some 280 um, whose own trees add 80 to 92 ps. Those trees are needed for the
+  clock-pin slew (sign-off holds 60 ps at TT), and they leave 234 ps of spread
+  at SS. The clock gates' own delay at FF is about 0.41 of that at SS, against
+  0.66 to 0.78 for buffers, so a register at the mean at SS is not always at the
+  mean at FF, and the reference register is the one nearest at both.
 - The port registers. The 150 registers on the control and context ports hang
   on a branch of their own from the nearest tip, through a chain of RVT
   buffers (ratio 0.52) whose length the port stage tunes on extracted wires,
   whole cells at a time, so that the worst port path, a hold miss counted at
   its padding's cost, is best. Their window is 30 ps about the mean.
 
-The structure's floor lies above the target: the tips are 420 um from the clock
-pin at each end, and the top's registers come at about 397 ps at SS and 286 ps
-at FF. The ready then meets hold at FF with per-end padding and misses setup at
-SS by the amount in the open items.
+The structure's floor lies above the target: the tips are 420 um along the
+spine from the root at each end, and with the trees behind the clock gates the
+top's registers come at a mean of 443 ps at SS and 311 ps at FF. The ready then
+meets hold at FF with per-end padding and misses setup at SS by the amount in
+the open items.
 
 Three egress structures were measured before (runs 22, 25 and 26 of the run
 table): the ready into a clock gate's enable (setup −62.8 ps, the gate sees

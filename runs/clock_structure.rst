@@ -78,8 +78,8 @@ The clock pin moved 9.3 um east along the north edge, to stand straight over the
 column's partition clock pins. Every run below was taken through the port stage with run
 46's partition. The partition tree of the top (two matched stages of 142 um spans on M6 at
 three times the width) stayed the same from run 47 on and put the partition pins at 204
-to 221 ps at SS and 147 to 160 ps at FF (run 47's final stage), against about 260 ps
-before. The runs differ in the tree of the top's registers and in how the port stage pads
+to 221 ps at SS and 147 to 160 ps at FF (run 47's final stage; 213 to 219 ps and 157 to
+161 ps in run 57), against about 260 ps before. The runs differ in the tree of the top's registers and in how the port stage pads
 the ready.
 
 .. list-table:: Top's registers and the ready (figures of the port stage, extracted wires)
@@ -129,6 +129,36 @@ the ready.
      - run 52 with delay cells on the other ends short of hold, SLVT cells at the ready's
      - 396.9 / 285.7 ps
      - −23.9 / +8.2 ps
+   * - 55
+     - run 54 with RVT delay cells at the ready's ends
+     - 396.9 / 285.7 ps
+     - −5.0 / +7.2 ps
+
+   * - 57
+     - run 55 with the trees behind the 116 clock gates built too
+     - 443.3 / 311.0 ps, 234.1 ps
+     - −26.9 / +3.1 ps; 36 delay cells at the ready's ends
+   * - 59
+     - run 57 with 24 more spare groups, and SLVT delay cells for the last misses
+       after routing (kept)
+     - 443.4 / 311.1 ps, 234.3 ps
+     - −31.7 / +3.3 ps
+
+Run 55 was the best for the ready (the port stage's −5.0 ps setup and +7.2 ps hold), but
+its whole sign-off (run 56) failed the clocks check: register clock-pin slew up to 136.2
+ps at TT against 60 ps, on 5,874 of 10,005 pins. Named in a list of nets to build, the
+tree builder leaves the nets behind the clock gates as they are, so each gate drove its
+up to 65 registers alone. Run 57 names those nets too: the worst register clock-pin slew
+at SS fell to 53 ps on placed wires, and the gated registers came about 80 ps later, which
+raised the mean and the spread and cost the ready 22 ps.
+
+Run 57's layout then failed the project's own spare check: 24 cells stood up to 25.6 um
+from the nearest spare group, against 25 um, where the clock trees and hold cells had
+pushed cells apart. The port stage now adds a group of gates and ties beside every cell
+left more than 21 um from a group once legalized (24 groups, farthest cell 20.9 um). With
+the placement around them moved, the guard after routing padded a setup-critical end with
+a second RVT cell (−43.3 ps); with the smallest step, an SLVT cell, the kept run 59 reads
+−31.7 ps and +3.3 ps.
 
 Findings:
 

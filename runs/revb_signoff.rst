@@ -118,3 +118,29 @@ Every check passed but the base's listed setup miss: the layout frozen with no c
 added, removed, resized or moved, levels on run 44's PASS, hold +1.4 ps, drop 1.82% on
 VDD and 1.60% on VSS, power 816.2 mW, DRC and LVS clean with the revised partitions
 merged. ``runs/signoff.csv`` holds its figures.
+
+On the rebuilt clock, runs 61 and 62
+------------------------------------
+
+Both levels' clock trees were rebuilt (``clock_structure.rst``), and revision B's ECO
+scripts ran again on the new base's routed databases with ``eco/`` unchanged: the same
+spares and nets, no cell added, removed, resized or moved. Both revised levels are
+equivalent to the patched RTL (``make equiv-revb REV=b``), and the XOR of the merged top
+against the base found no difference on any layer below M1 (``make xor``, 447 s). The
+partition's ECO on run 46's partition passed the frozen and slack checks of sign-off
+(run 61, ``signoff/xsm_part_b.run61.txt``), setup +7.6 ps and hold +6.8 ps. The top's on
+run 59's top passed the frozen check and missed setup (run 62,
+``signoff/xsm_top_b.run62.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.028414 ns (at least 0), context_tready to u_context_builder.u_egress.context_tdata[63]$_DFFE_PP_/D; 27 of 20682 endpoints miss, by 0.1214 ns in all
+
+Besides the base's miss on the ready, one of the ECO's own paths misses: the flag's way
+into ``TOP_STATUS`` bit 8 (``u_control_decoder.queue_write_data[8]``), by 14.2 ps. It met
+on run 41's base. Its launch register comes late and its capture register early on the
+new register tree, whose groups spread over 234 ps at SS, and the ECO may not resize or
+move a cell to win it back. No whole sign-off run of either revised level was made on
+this base.
