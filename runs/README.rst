@@ -592,7 +592,7 @@ that explains a row is named in its last column.
    * - 55
      - xsm_top
      - same
-     - port stage, delay cells at the other ends short of hold (kept)
+     - port stage, delay cells at the other ends short of hold
      - -5.0
      - -58
      - +2.6
@@ -600,6 +600,83 @@ that explains a row is named in its last column.
      - 0
      - 5,875
      - clock_structure.rst, top_signoff.rst
+   * - 56
+     - xsm_top
+     - run 55's layout
+     - sign-off, stopped at clocks: slew 136.2 ps at TT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock_structure.rst
+   * - 57
+     - xsm_top
+     - run 42's netlist, run 46's partition
+     - port stage and final, trees behind the clock gates built
+     - -26.9
+     - -142
+     - +1.0
+     - -
+     - 0
+     - 6,293
+     - clock_structure.rst, top_signoff.rst
+   * - 58
+     - xsm_top
+     - run 57's layout
+     - sign-off, stopped when the own spare check read 25.6 um on 24 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock_structure.rst
+   * - 59
+     - xsm_top
+     - run 42's netlist, run 46's partition
+     - final, spare groups beside far cells, SLVT cells for the guard's padding (kept)
+     - -31.7
+     - -172
+     - +2.0
+     - -
+     - 0
+     - 6,313
+     - clock_structure.rst, top_signoff.rst
+   * - 60
+     - xsm_top
+     - run 59's layout
+     - sign-off, OPEN (slack)
+     - -28.4
+     - -99
+     - +2.1
+     - -
+     - -
+     - 6,313
+     - top_signoff.rst
+   * - 61
+     - xsm_part (revision B)
+     - run 46's layout with the ECO
+     - sign-off --only frozen,slack: passed
+     - +7.6
+     - 0
+     - +6.8
+     - -
+     - -
+     - 14,855
+     - revb_signoff.rst
+   * - 62
+     - xsm_top (revision B)
+     - run 59's layout with the ECO
+     - sign-off --only frozen,slack: frozen passed, slack open
+     - -28.4
+     - -121
+     - +2.1
+     - -
+     - -
+     - 6,313
+     - revb_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup
@@ -609,8 +686,8 @@ SLVT only for what is left. No partition run needed SLVT, and run 10 used one ce
 Pictures of the placed levels: ``xsm_part.placed.png`` (run 8), ``xsm_top.placed.png``
 (run 10, the whole die, where top cells are too small to show) and
 ``xsm_top.placed.zoom.png`` (run 10, the east half of the spine and the east strip).
-Pictures of the routed levels: ``xsm_part.routed.png`` (run 18, as rebuilt in run 42),
-``xsm_top.routed.png`` (run 42) and ``xsm_top.routed.zoom.png`` (run 42, the same window
-as the placed zoom, with the top's M6 wires across the east partitions beside the spine,
-and at its top edge in the east strip the ready's detour), and revision B's top in the
-same window, ``xsm_top_b.routed.zoom.png`` (its ECO on run 41's base, run 43).
+Pictures of the routed levels: ``xsm_part.routed.png`` (run 46) and
+``xsm_top.routed.png`` (run 59, with the clock pin over the middle column) and
+``xsm_top.routed.zoom.png`` (run 59, the same window as the placed zoom), and revision
+B's top in the same window, ``xsm_top_b.routed.zoom.png`` (its ECO on run 41's base, run
+43).

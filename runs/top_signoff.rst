@@ -201,3 +201,23 @@ Top: setup −35.1 ps at SS on the ready's 76 ends, 2.40 ns in all, listed; hold
 drop 1.82% on VDD and 1.60% on VSS; power 816.2 mW; cell area 6,044 um2; DRC and LVS
 clean with the partitions merged. Partition: setup +2.8 ps and hold +5.0 ps, drop 0.67%
 and 0.62%, power 134.1 mW.
+
+On the rebuilt clock, run 60
+----------------------------
+
+Run 60 is the whole run on run 59's layout, the top rebuilt on the new trees with run 46's
+partition (``clock_structure.rst``), at four workers beside revision B's runs
+(``signoff/xsm_top.run60.txt``). Run 56, on run 55's layout, had stopped at the clocks
+check: the nets behind the clock gates were left unbuilt, and register clock-pin slew
+read up to 136.2 ps at TT against 60 ps. Run 58, on run 57's layout, was stopped when the
+project's own spare check read 25.6 um on 24 cells. In run 60 the clocks check passes,
+and the only open check is setup at SS on the ready:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.028416 ns (at least 0), context_tready to u_context_builder.u_egress.context_tdata[63]$_DFFE_PP_/D; 25 of 20678 endpoints miss, by 0.0989 ns in all
+
+Hold is +2.1 ps, static drop 1.79% on VDD and 1.58% on VSS. Every other check passed, DRC and LVS with the partitions merged and the
+levels check on run 46's PASS among them; power 805.1 mW. The run took 138 minutes, and
+``signoff.csv`` holds its figures.
