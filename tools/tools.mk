@@ -5,8 +5,11 @@ PNR_TOOL   := laypnr
 VIEW_TOOL  := openroad
 SIGNOFF    := signoff
 
-# a whole sign-off of 100,000 cells fits the machine's memory with four workers
-SIGNOFF_JOBS ?= 4
+# Sign-off workers. Most of a top's run (run 60, four workers: 70 of 138 minutes) is DRC
+# in 652 windows of up to 10.5 MB of GDS, one single-threaded process each, and its mutants
+# take 31 more; eight workers shorten both, and the release run's peak memory is recorded
+# beside its figures.
+SIGNOFF_JOBS ?= 8
 
 # synthesis reads its settings from the environment, see tools/synth.tcl
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
