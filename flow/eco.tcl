@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set clock_tree_built 1
 load_stage {func shift} {slow fast}
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set top_layer [expr {$::env(LEVEL) eq "xsm_part" ? "M5" : "M7"}]
 set route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 remove_fillers
@@ -9,7 +9,7 @@ remove_fillers
 # Register clock pins keep under the typical corner's 60 ps. Leaves aim at 60 ps at the
 # slow corner, which left one routed leaf of the partition at 89 ps (typical) after setup
 # repair had moved registers onto it.
-repair_clock_tree -max_slew 60 -route_args $route_args
+repair_clock_slew_on_routes 60 $route_args
 
 # Hold buffers sized on earlier estimates come out of paths that miss setup but keep over
 # 20 ps of hold, one a path: an egress output of the top kept 24 ps of hold behind four
@@ -39,7 +39,7 @@ if {[llength $trimmed]} {
 
 # the retuned tree moves latencies, so setup and hold are repaired again on its routes,
 # and late registers may take an earlier clock
-repair_routed_timing -setup_margin 2 -hold_margin 5 -all_gains -route_args $route_args
+repair_timing_on_routes 2 5 $route_args 1
 
 # Hold ends that the routed repair left get one delay cell in front of the pin, where
 # setup has room for it.
@@ -65,6 +65,6 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
-check_wiring
+check_routed_wires
 
 save_stage 1

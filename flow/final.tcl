@@ -12,9 +12,9 @@ write_verilog $name.v
 write_verilog -include_pwr_gnd $name.pg.v
 detailed_route -check_only -output_drc $out/drc.rpt
 check_antennas -report_file $out/antenna.rpt
-check_wiring
+check_routed_wires
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics
 write_spef $name.spef
 read_spef $name.spef

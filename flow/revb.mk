@@ -20,7 +20,7 @@ ifeq ($(LEVEL),xsm_top)
 REVB_PART_VIEWS := build/xsm_part_b/final
 REVB_PART_GDS   := $(REVB_PART_VIEWS)/xsm_part.gds
 endif
-REVB_COMMON = tools/tools.mk flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+REVB_COMMON = tools/tools.mk flow/setup.tcl tools/hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) \
   $(if $(REVB_PART_VIEWS),$(wildcard $(REVB_PART_VIEWS)/*.lef $(REVB_PART_VIEWS)/*.lib))
 
 # revb-final makes the synthesized netlist too, which sign-off and the equivalence read

@@ -1,3 +1,6 @@
+# the place-and-route tool's own steps, by the project's names
+source tools/hooks.tcl
+
 # Liberty mark of each timing corner; the SRAM views are typical only and serve every corner
 set corner_marks {slow SS fast FF typical TT}
 

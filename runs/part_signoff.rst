@@ -23,7 +23,7 @@ Causes
 The hold miss is one accumulator write-data pin with 72 ps of setup to spare, which the
 routed repair had left (the flow read -0.4 ps). The slew miss is one clock leaf of 32
 registers, onto which setup repair had moved registers after the tree was built. Both are
-now mended by an ECO stage on the routed database (``flow/eco.tcl``): ``repair_clock_tree``
+now mended by an ECO stage on the routed database (``flow/eco.tcl``): the routed clock-slew repair
 aims every register clock pin at 60 ps at the slow corner, the routed repair runs again on
 the retuned tree, and a hold end that is still short takes one delay cell where setup has
 room. The retuned tree first left a shifter's control register 38 ps late and setup at

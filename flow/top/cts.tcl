@@ -1,7 +1,6 @@
 source flow/setup.tcl
 source flow/figures.tcl
 source flow/clock_tree.tcl
-source tools/hooks.tcl
 load_stage {func shift} {slow fast}
 estimate_parasitics -placement
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@ source flow/scan.tcl
 source flow/spares.tcl
 set clock_tree_built 1
 load_stage {func shift} {slow fast}
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 remove_fillers
 
@@ -252,8 +252,10 @@ if {[llength $ends]} {
 }
 puts "hold ends from input ports after repair: [llength [port_hold_ends]]"
 
-# the ready's fan-out behind the padding is sized again for setup, hold kept at its margin
-repair_timing -setup -setup_margin 0 -hold_margin 3
+# the ready's fan-out behind the padding is sized again for setup, hold kept at its margin;
+# 6 ps are kept in hand for the routes, since the nets this stage changes are timed on
+# estimates here
+repair_timing -setup -setup_margin 6 -hold_margin 3
 
 # Other input ports keep 5 ps of setup over the gap to sign-off: on an end with 20 ps of
 # hold in every scene, the first hold cell comes out.
@@ -380,7 +382,7 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
-check_wiring
+check_routed_wires
 
 # figures on the final wires, with the reference register chosen on them
 proc extract_and_read {} {
@@ -407,6 +409,20 @@ proc route_again {nets} {
 }
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# A last repair on the extracted wires, each round routed again. Routing this stage's
+# changes moved paths by up to 18 ps against the estimates (u_control_decoder.refused:
+# +10.4 ps when repaired above, -7.3 ps once routed), and the ready's ends gain from sizing
+# on real wires too; hold keeps 3 ps, the guard below then sets the ready's.
+remove_fillers
+repair_timing_on_routes 2 3 $route_args
+filler_placement $fillers
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
+check_routed_wires
+extract_and_read
+
 proc ready_hold_off {hold} {
   expr {$hold < 2.0 || ($::detour ne "" && $hold > 6.0)}
 }
@@ -433,7 +449,7 @@ for {set step 0} {[ready_hold_off [set hold [ready_hold]]]} {incr step} {
   global_connect
   check_placement -verbose
   detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
-  check_wiring
+  check_routed_wires
   extract_and_read
   if {$step == 2 || $detour eq ""} break
 }

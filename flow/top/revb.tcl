@@ -2,10 +2,9 @@ source flow/setup.tcl
 source flow/scan.tcl
 source flow/figures.tcl
 source flow/spare_eco.tcl
-source tools/hooks.tcl
 set clock_tree_built 1
 load_stage {func shift} {slow fast}
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 set block [ord::get_db_block]
 set out $::env(STAGE_OUT)
@@ -170,7 +169,7 @@ eco_unroute $out/nets.rpt
 global_route -end_incremental
 eco_save global_route
 detailed_route {*}$route_args -bridge_antennas -output_drc $out/drc.rpt
-check_wiring
+check_routed_wires
 
 # timing on the final wires
 extract_parasitics

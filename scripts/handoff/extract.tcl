@@ -9,7 +9,7 @@ foreach lef $::env(FLOW_LEFS) { read_lef $lef }
 foreach lib [corner_libraries $corner] { read_liberty $lib }
 read_db $::env(STAGE_IN)
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 define_process_corner -ext_model_index [dict get $extraction_models $corner] $corner
 extract_parasitics
 write_spef $::env(STAGE_OUT)/$::env(LEVEL).spef
