@@ -131,7 +131,7 @@ $(BUILD)/synth/done: $(BUILD)/synth/inputs.sha256
 	@touch $@
 
 # layout stages, each from the database of the one before
-STAGE_COMMON = tools/tools.mk flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(if $(PART_VIEWS),$(wildcard $(PART_VIEWS)/*.lef $(PART_VIEWS)/*.lib))
+STAGE_COMMON = tools/tools.mk flow/setup.tcl tools/hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) $(if $(PART_VIEWS),$(wildcard $(PART_VIEWS)/*.lef $(PART_VIEWS)/*.lib))
 sourced = $(shell sed -n 's#^source \(\(flow\|tools\)/[a-z_]*\.tcl\).*#\1#p' $(FLOW_DIR)/$(1).tcl)
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/done $(if $(PART_VIEWS),$(PART_VIEWS)/done) FORCE
@@ -235,33 +235,58 @@ versions:
 # (SIGNOFF_REVS=a leaves revision B out), the sign-off command on each configuration, the
 # partitions first, since a top's levels check reads its partition's verdict, one run at a
 # time, then the project's own checks, the netlist checks, flat timing and, with revision B,
-# its equivalence and the XOR below M1. Every step runs, and the target fails at the end if
-# one of them failed. Each sign-off run writes its figures to runs/signoff.csv (SIGNOFF_RECORD).
+# its equivalence and the XOR below M1. The base partition's sign-off runs while the top and
+# revision B are built. Every step runs, and the target fails at the end if one of them
+# failed. Each sign-off run writes its figures to runs/signoff.csv (SIGNOFF_RECORD).
 # A configuration counts as passed only on the verdict SIGNOFF PASS in its report: the
 # command's exit status is 0 for an OPEN run too (run 42).
+# SIGNOFF_CLEAN=0 goes on from a make signoff that was cut short: stages run again only
+# where their inputs' content changed, and a configuration's sign-off only where the digest
+# of what it reads (scripts/signoff_inputs.sh) differs from that of its last finished run.
 SIGNOFF_REVS ?= a b
 SIGNOFF_RECORD ?= --record
+SIGNOFF_CLEAN ?= 1
+SIGNOFF_FAILED := build/signoff/failed
+SIGNOFF_ALL := xsm_part xsm_part_b xsm_top xsm_top_b
 SIGNOFF_CONFIGS := $(if $(filter a,$(SIGNOFF_REVS)),xsm_part) $(if $(filter b,$(SIGNOFF_REVS)),xsm_part_b) \
                    $(if $(filter a,$(SIGNOFF_REVS)),xsm_top) $(if $(filter b,$(SIGNOFF_REVS)),xsm_top_b)
+.PHONY: signoff-builds $(addprefix signoff-config-,$(SIGNOFF_ALL))
 signoff:
-	@for level in xsm_part xsm_top; do $(MAKE) --no-print-directory clean LEVEL=$$level; done
-	rm -rf build/xsm_part_b build/xsm_top_b build/revb build/signoff
+	@if [ "$(SIGNOFF_CLEAN)" != 0 ]; then \
+	  for level in xsm_part xsm_top; do $(MAKE) --no-print-directory clean LEVEL=$$level; done; \
+	  rm -rf build/xsm_part_b build/xsm_top_b build/revb build/signoff; fi
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory final LEVEL=xsm_part
-	$(MAKE) --no-print-directory final LEVEL=xsm_top
-	$(if $(filter b,$(SIGNOFF_REVS)),$(MAKE) --no-print-directory revb-final LEVEL=xsm_top REV=b)
-	@failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$$config || failed="$$failed $$config"; \
-	  python3 -B scripts/checks/signoff_verdict.py build/signoff/$$config/report.json || failed="$$failed $$config"; \
-	done; \
+	$(MAKE) --no-print-directory -j2 signoff-builds $(addprefix signoff-config-,$(firstword $(SIGNOFF_CONFIGS)))
+	@for config in $(wordlist 2,4,$(SIGNOFF_CONFIGS)); do \
+	  $(MAKE) --no-print-directory signoff-config-$$config || exit 1; done
+	@failed="$$(cat $(SIGNOFF_FAILED) 2>/dev/null | tr '\n' ' ')"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory test-netlist || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
 	$(if $(filter b,$(SIGNOFF_REVS)),$(MAKE) --no-print-directory equiv-revb REV=b || failed="$$failed equiv-revb"; \
 	$(MAKE) --no-print-directory scan-shift reset-sim SIM_REV=b || failed="$$failed netlist-checks-b"; \
 	$(MAKE) --no-print-directory xor || failed="$$failed xor";) \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
 	@echo "sign-off: every configuration ended in SIGNOFF PASS, and every own check passed"
+
+# the top and revision B, built beside the base partition's sign-off
+signoff-builds:
+	$(MAKE) --no-print-directory final LEVEL=xsm_top
+	$(if $(filter b,$(SIGNOFF_REVS)),$(MAKE) --no-print-directory revb-final LEVEL=xsm_top REV=b)
+
+# one configuration's sign-off; a run that stops or ends short of SIGNOFF PASS is noted in
+# build/signoff/failed, and the next configuration goes on
+$(addprefix signoff-config-,$(SIGNOFF_ALL)): signoff-config-%:
+	@sum=$$(sh scripts/signoff_inputs.sh $*) || { echo "$*" >> $(SIGNOFF_FAILED); exit 0; }; \
+	if [ -s build/signoff/$*/report.json ] && [ "$$(cat build/signoff/$*.inputs 2>/dev/null)" = "$$sum" ]; then \
+	  echo "sign-off of $*: what it reads is unchanged since its last run, whose report stands"; \
+	else \
+	  rm -f build/signoff/$*.inputs; \
+	  if $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$*; \
+	  then echo "$$sum" > build/signoff/$*.inputs; else echo "$*" >> $(SIGNOFF_FAILED); fi; \
+	fi; \
+	python3 -B scripts/checks/signoff_verdict.py build/signoff/$*/report.json || echo "$*" >> $(SIGNOFF_FAILED)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES)) $(BUILD)/times.txt
