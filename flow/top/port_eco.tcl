@@ -413,9 +413,49 @@ set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERx
 # A last repair on the extracted wires, each round routed again. Routing this stage's
 # changes moved paths by up to 18 ps against the estimates (u_control_decoder.refused:
 # +10.4 ps when repaired above, -7.3 ps once routed), and the ready's ends gain from sizing
-# on real wires too; hold keeps 3 ps, the guard below then sets the ready's.
+# on real wires too. Hold is repaired only where it misses: with a margin of 3 ps the
+# repair put 934 hold cells on ends that met, one of them on the path to context_tdata[52],
+# which then missed its budget in flat timing (run 63); the guard below sets the ready's.
 remove_fillers
-repair_timing_on_routes 2 3 $route_args
+repair_timing_on_routes 2 0 $route_args
+
+# Paths to output ports that have under 25 ps of setup at SS lose their first hold cell
+# where they hold over 20 ps in every scene. Output budgets count from a reference register
+# chosen nearest the mean clock arrival as the SDC is read, and flat timing and sign-off may
+# choose another, whose common clock path with the egress registers is shorter:
+# context_tdata[52] read +5.2 ps here and -10.7 ps in flat timing of run 63, behind two hold
+# cells and 79 ps of hold.
+proc output_cells_to_spare {} {
+  set cells {}
+  foreach path [find_timing_paths -to [get_ports -filter "direction == output"] -path_delay max \
+      -scene func_slow -group_path_count 400 -endpoint_path_count 1 -slack_max 25.0] {
+    set end [$path endpoint]
+    set held 1
+    foreach scene {func_fast shift_fast func_slow shift_slow} {
+      set hold [lindex [find_timing_paths -to $end -path_delay min -scene $scene] 0]
+      if {$hold eq "" || [sta::time_sta_ui [$hold slack]] < 20.0} { set held 0; break }
+    }
+    if {!$held} continue
+    foreach pin [[$path path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name [$pin instance]]
+      if {[string match hold* $name] && $name ni $cells} {
+        lappend cells $name
+        break
+      }
+    }
+  }
+  return $cells
+}
+set spared [output_cells_to_spare]
+puts "hold cells taken off output paths short of setup: [llength $spared] ($spared)"
+if {[llength $spared]} {
+  global_route -start_incremental
+  remove_buffers {*}$spared
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose
