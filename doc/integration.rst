@@ -9,11 +9,10 @@ partition's views are handed off as well, because the top's netlist instantiates
 parasitics. Revision B, the metal-only respin (plan, "Revision B"), keeps the ports,
 the outline and every instance of the base and is handed off in the same form.
 
-Figures on this page come from the base layouts that the flow builds at the commit of
-this file, as the clean ``make signoff`` of run 42 built and signed them: the partition,
-unchanged since run 28, and the top of run 41's port ECO. Where a figure is from run 37's
-top, whose layout differs from run 42's only in the ready's hold padding at the east
-edge, it says so.
+Figures on this page come from release 1.0 (``runs/release.rst``): the layouts that one
+``make signoff`` built in a fresh clone, the partition in run 63 and the top in run 66,
+its four sign-off runs (runs 64, 65, 67 and 68) and ``make handoff`` on that run's
+databases.
 
 Views
 -----
@@ -74,8 +73,9 @@ The port delays are written against a reference register's clock pin
 (``-reference_pin``), the register that the SDC chose nearest the mean clock arrival
 (see "Clocks").
 
-On run 37's base and its revision B, ``make handoff`` took 118 s for both levels and
-both revisions, in sessions of a few seconds each at four threads.
+On release 1.0's databases (the tops of run 66), ``make handoff`` took 143 s for both
+levels and both revisions, the sum of its sessions at four threads
+(``build/handoff/times.txt``).
 
 Pins
 ----
@@ -92,7 +92,7 @@ Signal pins stand on the edge of the die, as the top's LEF and DEF give them. Po
    * - ``control_tdata``, ``control_tlast``, ``control_tvalid``, ``control_tready``
      - east
      - M6
-     - y = 169.3 to 187.0
+     - y = 175.1 to 187.0
    * - ``control_tkeep`` (not read)
      - east
      - M6
@@ -101,7 +101,7 @@ Signal pins stand on the edge of the die, as the top's LEF and DEF give them. Po
        ``context_tready``
      - east
      - M6
-     - y = 171.3 to 200.5
+     - y = 170.8 to 199.9
    * - ``tap_data[64k+63:64k]``, ``tap_valid[k]``, feeds 0 and 3
      - south
      - M7
@@ -121,7 +121,7 @@ Signal pins stand on the edge of the die, as the top's LEF and DEF give them. Po
    * - ``sample_clk``, ``core_clk``
      - north
      - M7
-     - x = 435.152 and 441.040
+     - x = 445.264 and 447.248
    * - ``VDD``, ``VSS``
      - over the die
      - M9
@@ -201,11 +201,14 @@ arcs.
 In the shift mode every data port gets 0 to 2,000 ps on its clock. Outputs drive
 10 fF.
 
-The port registers must stand within 30 ps of the mean arrival. Run 37's layout holds
-them within 12.9 ps (final stage's clock report), with this insertion; run 42's clock
-report reads every figure below within 0.2 ps of it:
+The port registers must stand within 30 ps of the mean arrival. Run 66's layout holds
+the 150 control and context port registers within 18.1 ps of it at SS and 15.4 ps at FF
+(final stage's clock report; sign-off's port skew check in run 67 reads 19.2 ps at SS
+against its 33.9 ps). The tap FIFOs' write registers on ``sample_clk`` stand within
+103.5 ps of that clock's mean at SS, against sign-off's 135.6 ps. The insertion of each
+clock:
 
-.. list-table:: Clock insertion of the base (run 37's layout, final stage's clock report)
+.. list-table:: Clock insertion of the base (top of run 66, partition of run 63; final stages' clock reports)
    :header-rows: 1
 
    * - Clock, registers
@@ -214,20 +217,25 @@ report reads every figure below within 0.2 ps of it:
      - FF, mean
      - FF, range
    * - ``core_clk``, top
-     - 522.5 ps
-     - 514.0 to 536.9 ps
-     - 332.4 ps
-     - 319.7 to 346.1 ps
+     - 443.3 ps
+     - 310.2 to 544.3 ps
+     - 311.0 ps
+     - 227.7 to 382.6 ps
    * - ``sample_clk``, top
-     - 570.3 ps
-     - 557.3 to 579.8 ps
-     - 373.7 ps
-     - 367.1 to 380.4 ps
+     - 439.4 ps
+     - 335.8 to 453.9 ps
+     - 299.4 ps
+     - 237.8 to 310.7 ps
    * - ``core_clk``, inside a partition, from its pin
-     - 267.5 ps
-     - 254.2 to 286.7 ps
-     - 172.3 ps
-     - 159.5 to 190.8 ps
+     - 208.5 ps
+     - 197.1 to 226.6 ps
+     - 141.5 ps
+     - 129.8 to 160.6 ps
+
+The top's registers spread over 234 ps at SS because the trees behind its 116 clock gates
+come later than the free branches (plan, "Clocks and resets"). Paths inside the top are
+timed with that spread and meet in sign-off (run 67), where only the ready's ends miss
+(see "Open"). Revision B's top is within 0.4 ps of the base's at every figure above.
 
 Resets
 ------
@@ -252,10 +260,11 @@ analysis feeds the grid at these points.
 
 The 3% of drop allowed on each rail is shared between the levels, 2.0% at the top and
 1.0% in the partition, because the two add (plan, "Power"). Both levels' figures take
-the feed points as ideal sources, so they leave out the bumps and the package. Run 36
-read 1.82% on ``VDD`` and 1.60% on ``VSS`` at the top, and run 28 0.67% in the partition.
-At TT on the workload, run 36 read 816.2 mW for the top with its six partitions, each
-partition 134.1 mW. The SRAM figures in these are the macros' own, so they are estimates.
+the feed points as ideal sources, so they leave out the bumps and the package. Run 67
+read 1.79% on ``VDD`` and 1.58% on ``VSS`` at the top, and run 64 0.67% and 0.62% in the
+partition; revision B's partition (run 65) reads the same. At TT on the workload, run 67
+read 805.1 mW for the top with its six partitions, and run 64 132.0 mW for a partition.
+The SRAM figures in these are the macros' own, so they are estimates.
 
 Corners
 -------
@@ -290,8 +299,10 @@ V0), flattened, and fails on any difference. On the base top against itself it t
 5 min 36 s at four threads and 3.1 GB. ``make xor-selftest`` shows the check failing on
 a partition with one cell moved and another swapped to a different threshold.
 
-Revision B's ECO passed it on run 37's top, with no difference on any of the 16 layers
-in 358 s at four threads, and again on run 41's top in 400 s. The LEF of each level equals the base's.
+In release 1.0, revision B's ECO wired 17 spare cells in the partition (31 nets routed
+again) and 30 at the top (55 nets), and added, removed, resized or moved no cell (the
+frozen checks of runs 65 and 68). The XOR passed on run 66's tops, with no difference on
+any of the 16 layers, in 403 s at four threads. The LEF of each level equals the base's.
 
 Open
 ----
@@ -301,14 +312,21 @@ Open
 
    * - Item
      - State
-   * - Setup at SS on the 76 ends fed by ``context_tready``
-     - Missed by 35.1 ps in run 42, hold met (+1.4 ps). With 0 to 440 ps of input
-       delay against the mean arrival, the clock's on-chip variation over about 500 ps
-       of insertion leaves no path that meets setup at SS and hold at FF (plan, "Port
-       budgets"). A chip that drives the ready about 36 ps earlier than its budget
-       allows meets it, and so would a shallower clock in both levels
+   * - Setup at SS on the 26 ends fed by ``context_tready``
+     - Missed by 2.8 ps in run 67, 44.1 ps in all, with hold met (+3.1 ps). With 0 to
+       440 ps of input delay against the mean arrival, the clock's on-chip variation over
+       about 440 ps of insertion leaves a window narrower than the delay cells that pad
+       hold at FF (plan, "Port budgets"). A chip that drives the ready 3 ps earlier than
+       its budget allows meets it, and so would a shallower clock in both levels
    * - Revision B's top
-     - The same miss, inherited from the base; the ECO's own paths meet
+     - The same miss, inherited from the base, and the ECO's own path into
+       ``TOP_STATUS`` bit 8, missed by 3.1 ps at SS (run 68): its launch and capture
+       registers stand on groups of the top's register tree some 50 ps apart, and the ECO
+       may not resize or move a cell
    * - Reading the views back
      - No chip-level tool has yet read the views. The top's LEF pins were compared with
        its DEF, not with its GDS
+   * - What the chip must still check
+     - Its own drop from the bumps and package, which both levels' figures leave out;
+       the driving cell of each input at TT and FF; the ready's budget above; clock
+       arrival at the chip's port registers in step with the top's mean insertion

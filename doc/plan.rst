@@ -586,7 +586,8 @@ balanced by construction:
 The top's registers are not balanced against the partitions' registers,
 which stand about 425 ps behind the pin at SS, 18 ps before the top's mean;
 "Port budgets" derives the targets and the offset's cost. The figures are
-those of run 59's final stage. ``sample_clk`` keeps the tree builder's tree
+those of run 59's final stage; release 1.0's top (run 66) reads the same within 0.2 ps.
+``sample_clk`` keeps the tree builder's tree
 from its pin 2 um west of ``core_clk``.
 
 Port budgets
@@ -653,7 +654,7 @@ ratio of FF to SS delay.
   them at a mean of 443 ps at SS and 311 ps at FF, while the partitions'
   registers stand at about 425 ps and 300 ps. The partition interface carries
   the 18 ps and 11 ps, the top's registers the later; flat timing across both
-  levels (run 59) times these paths on both levels' wires.
+  levels (runs 59 and 66) times these paths on both levels' wires.
 - The top's register tree. A binary tree along the spine reaches 16 tips at
   the same length from the root, about 300 ps at SS, and the tree builder's
   trees below the tips add 60 to 110 ps. About two thirds of the top's

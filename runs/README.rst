@@ -677,6 +677,83 @@ that explains a row is named in its last column.
      - -
      - 6,313
      - revb_signoff.rst
+   * - 63
+     - xsm_part
+     - clean build of the release's make signoff at 05739a9
+     - final; the same netlist and routed database as run 46
+     - +2.5
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 14,855
+     - release.rst
+   * - 63
+     - xsm_top
+     - clean build of the release's make signoff at 05739a9
+     - final, the port stage ending in a repair on extracted wires
+     - -5.2
+     - -104
+     - +3.0
+     - -
+     - 0
+     - -
+     - release.rst
+   * - 64
+     - xsm_part
+     - run 63's layout
+     - sign-off, PASS
+     - +7.7
+     - 0
+     - +6.8
+     - -
+     - -
+     - 14,855
+     - release.rst
+   * - 65
+     - xsm_part (revision B)
+     - run 63's layout with the ECO
+     - sign-off, PASS
+     - +7.6
+     - 0
+     - +6.8
+     - -
+     - -
+     - 14,855
+     - release.rst
+   * - 66
+     - xsm_top
+     - run 63's eco stage, port stage of 1706919
+     - final, hold repaired only where it misses, hold cells off output paths short of setup
+     - -5.1
+     - -107
+     - +2.4
+     - -
+     - 0
+     - 6,324
+     - release.rst
+   * - 67
+     - xsm_top
+     - run 66's layout
+     - sign-off, OPEN (slack)
+     - -2.8
+     - -44
+     - +3.1
+     - -
+     - -
+     - 6,324
+     - release.rst, top_signoff.rst
+   * - 68
+     - xsm_top (revision B)
+     - run 66's layout with the ECO
+     - sign-off, OPEN (slack)
+     - -3.1
+     - -46
+     - +3.1
+     - -
+     - -
+     - 6,324
+     - release.rst, revb_signoff.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup
@@ -686,8 +763,8 @@ SLVT only for what is left. No partition run needed SLVT, and run 10 used one ce
 Pictures of the placed levels: ``xsm_part.placed.png`` (run 8), ``xsm_top.placed.png``
 (run 10, the whole die, where top cells are too small to show) and
 ``xsm_top.placed.zoom.png`` (run 10, the east half of the spine and the east strip).
-Pictures of the routed levels: ``xsm_part.routed.png`` (run 46) and
-``xsm_top.routed.png`` (run 59, with the clock pin over the middle column) and
-``xsm_top.routed.zoom.png`` (run 59, the same window as the placed zoom), and revision
-B's top in the same window, ``xsm_top_b.routed.zoom.png`` (its ECO on run 41's base, run
-43).
+Pictures of the routed levels: ``xsm_part.routed.png`` (run 46, the same layout as
+release 1.0's run 63), ``xsm_top.routed.png`` (release 1.0's top, run 66, with the clock
+pin over the middle column) and ``xsm_top.routed.zoom.png`` (run 66, the same window as
+the placed zoom), and revision B's top in the same window, ``xsm_top_b.routed.zoom.png``
+(its ECO on run 66's top).

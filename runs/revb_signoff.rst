@@ -144,3 +144,17 @@ on run 41's base. Its launch register comes late and its capture register early 
 new register tree, whose groups spread over 234 ps at SS, and the ECO may not resize or
 move a cell to win it back. No whole sign-off run of either revised level was made on
 this base.
+
+Release 1.0, runs 65 and 68
+---------------------------
+
+Release 1.0's make signoff ran revision B's ECOs on the release's base with ``eco/``
+unchanged and signed both levels off whole (``runs/release.rst``). Run 65, the partition,
+ended in SIGNOFF PASS with 29 checks, frozen included, in 51 minutes
+(``signoff/xsm_part_b.run65.txt``). Run 68, the top, took 69 minutes and ended in SIGNOFF OPEN with 29 checks passed, frozen
+among them (``signoff/xsm_top_b.run68.txt``). Setup at SS misses by 3.1 ps on the ECO's
+own path into ``TOP_STATUS`` bit 8 (−14.2 ps in run 62 on run 59's base) and by 2.8 ps on
+the base's ready, 26 ends and 46.1 ps in all; hold is +3.1 ps. The flow reads that path
+at −20.2 ps: its launch register's clock arrives about 50 ps after its capture
+register's, from the spread of the top's register tree, and the ECO may not resize or
+move a cell.

@@ -19,49 +19,49 @@ xsm_part_b,bench_lost_samples,0
 xsm_part_b,bench_steady_from_ns,4584
 xsm_part_b,bench_steady_to_ns,21456
 xsm_part_b,bench_update_cycles,2048
-xsm_part_b,cell_area_um2,15079.8
+xsm_part_b,cell_area_um2,14854.5
 xsm_part_b,core_area_um2,45777.9
 xsm_part_b,die_area_um2,47692.7
 xsm_part_b,excepted_endpoints,0
 xsm_part_b,exceptions,2
-xsm_part_b,hold_slack_ns,0.004951
+xsm_part_b,hold_slack_ns,0.006842
 xsm_part_b,period_ns,0.678
-xsm_part_b,power_mw,134.125
-xsm_part_b,setup_slack_ns,0.002792
+xsm_part_b,power_mw,132
+xsm_part_b,setup_slack_ns,0.007647
 xsm_part_b,synth_cells,85815
 xsm_part_b,timed_endpoints,78586
-xsm_part_b,wire_length_um,625135
+xsm_part_b,wire_length_um,613776
 xsm_top,bench_lost_samples,0
 xsm_top,bench_steady_from_ns,4584
 xsm_top,bench_steady_to_ns,21456
 xsm_top,bench_update_cycles,2048
-xsm_top,cell_area_um2,6312.85
+xsm_top,cell_area_um2,6323.93
 xsm_top,core_area_um2,314467
 xsm_top,die_area_um2,319810
 xsm_top,excepted_endpoints,1800
 xsm_top,exceptions,14
-xsm_top,hold_slack_ns,0.00212
+xsm_top,hold_slack_ns,0.003138
 xsm_top,max_delays_ns,5.678
 xsm_top,period_ns,0.678
-xsm_top,power_mw,805.046
-xsm_top,setup_slack_ns,-0.028416
+xsm_top,power_mw,805.059
+xsm_top,setup_slack_ns,-0.002811
 xsm_top,synth_cells,19350
 xsm_top,timed_endpoints,41526
-xsm_top,wire_length_um,479211
+xsm_top,wire_length_um,479700
 xsm_top_b,bench_lost_samples,0
 xsm_top_b,bench_steady_from_ns,4584
 xsm_top_b,bench_steady_to_ns,21456
 xsm_top_b,bench_update_cycles,2048
-xsm_top_b,cell_area_um2,6043.64
+xsm_top_b,cell_area_um2,6323.93
 xsm_top_b,core_area_um2,314467
 xsm_top_b,die_area_um2,319810
 xsm_top_b,excepted_endpoints,1800
 xsm_top_b,exceptions,14
-xsm_top_b,hold_slack_ns,0.001438
+xsm_top_b,hold_slack_ns,0.003135
 xsm_top_b,max_delays_ns,5.678
 xsm_top_b,period_ns,0.678
-xsm_top_b,power_mw,816.174
-xsm_top_b,setup_slack_ns,-0.034622
+xsm_top_b,power_mw,805.073
+xsm_top_b,setup_slack_ns,-0.003073
 xsm_top_b,synth_cells,19379
 xsm_top_b,timed_endpoints,41534
-xsm_top_b,wire_length_um,470458
+xsm_top_b,wire_length_um,481014

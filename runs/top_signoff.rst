@@ -221,3 +221,16 @@ and the only open check is setup at SS on the ready:
 Hold is +2.1 ps, static drop 1.79% on VDD and 1.58% on VSS. Every other check passed, DRC and LVS with the partitions merged and the
 levels check on run 46's PASS among them; power 805.1 mW. The run took 138 minutes, and
 ``signoff.csv`` holds its figures.
+
+Release 1.0, run 67
+-------------------
+
+Release 1.0's make signoff signed off the top of run 66, whose port stage ends in a repair
+on extracted wires that mends hold only where it misses, and takes hold cells off output
+paths short of setup (``runs/release.rst``, "Trials"). Run 67 took 69 minutes at eight
+workers and ended in SIGNOFF OPEN, 28 checks passed (``signoff/xsm_top.run67.txt``). The
+ready's ends miss setup at SS by 2.8 ps, 26 ends and 44.1 ps in all, from −28.4 ps and
+98.9 ps in run 60; hold is +3.1 ps. The path inside the top that failed flat timing in
+run 59 (``u_control_decoder.refused``) meets, and so do the outputs. Clock slew (41.9 ps
+at TT), port skew (19.2 ps against 33.9 ps), drop (1.79% and 1.58%), DRC, LVS and levels
+pass; power is 805.1 mW.
