@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/spares.tcl
 set clock_tree_built 1
 load_stage {func shift} {slow fast}
 use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -132,5 +133,12 @@ global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
 check_routed_wires
+
+# The partition's last stage that adds or moves cells ends with every cell within reach of
+# a spare group; the top's port stage, which comes after this one, ends so itself.
+if {$::env(LEVEL) eq "xsm_part"} {
+  settle_spare_reach 24.0 $route_args {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+}
 
 save_stage 1

@@ -341,84 +341,103 @@ foreach port [get_ports {tap_data* tap_valid*}] {
 }
 puts "tap inputs routed again at twice the spacing: $spaced"
 # The trees, hold repair and ECOs add about 17% to the top's cells after the spares stage,
-# so each spare group takes one more set of gates, inputs on its tie-low net, to stay over
-# 2% of the routed cells.
-set added 0
+# so spare groups take more sets of gates, inputs on their tie-low nets, until spares are
+# 2.3% of the cells' area, over the 2% asked of the routed cells. A set goes only to a group
+# with room for it and two more within 10 um across and 1.5 um up or down of its tie cell:
+# in full rows the legalizer put a set up to 48 um away, which drew the group's centre away
+# from the cells that it serves (run 82).
+proc free_room {points} {
+  set block [ord::get_db_block]
+  set windows {}
+  foreach point $points {
+    lassign $point x y
+    set x0 [dbu [expr {$x - 10.0}]]
+    set x1 [dbu [expr {$x + 10.0}]]
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < [dbu [expr {$y - 1.5}]] || [$box yMax] > [dbu [expr {$y + 1.5}]]} continue
+      set lo [expr {max($x0, [$box xMin])}]
+      set hi [expr {min($x1, [$box xMax])}]
+      if {$hi > $lo} { lappend rows [list [$box yMin] [$box yMax] $lo $hi] }
+    }
+    lappend windows [list $x0 $x1 [dbu [expr {$y - 1.5}]] [dbu [expr {$y + 1.5}]] $rows]
+  }
+  set free [lmap window $windows { tcl::mathop::+ 0 {*}[lmap row [lindex $window 4] { expr {[lindex $row 3] - [lindex $row 2]}}] }]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    set index -1
+    foreach window $windows {
+      incr index
+      lassign $window wx0 wx1 wy0 wy1 rows
+      if {[$box xMin] >= $wx1 || [$box xMax] <= $wx0 || [$box yMin] >= $wy1 || [$box yMax] <= $wy0} continue
+      foreach row $rows {
+        lassign $row y0 y1 lo hi
+        if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $hi || [$box xMax] <= $lo} continue
+        lset free $index [expr {[lindex $free $index] - (min($hi, [$box xMax]) - max($lo, [$box xMin]))}]
+      }
+    }
+  }
+  lmap room $free { microns $room }
+}
+proc spare_share {} {
+  set cells 0.0
+  set spares 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cells [expr {$cells + $area}]
+    if {[string match spare_* [$inst getName]]} { set spares [expr {$spares + $area}] }
+  }
+  expr {100.0 * $spares / $cells}
+}
+set set_width [tcl::mathop::+ {*}[lmap gate $spare_gates { microns [[[ord::get_db] findMaster $gate] getWidth] }]]
+set groups {}
 foreach low [$block getInsts] {
-  if {![regexp {^(spare_[0-9]+)_tielo$} [$low getName] -> prefix]} continue
-  lassign [location $low] x y
+  if {[regexp {^(spare_[0-9]+)_tielo$} [$low getName] -> prefix]} { lappend groups [list $prefix $low {*}[cell_centre $low]] }
+}
+set rooms [free_room [lmap group $groups { lrange $group 2 3 }]]
+set added 0
+set sets {}
+proc add_gate_set {prefix low x y index} {
+  global spare_gates
   set low_net [[$low findITerm L] getNet]
   foreach gate $spare_gates {
     set kind [string tolower [lindex [split $gate _] 0]]
-    set inst [place_spare ${prefix}_${kind}_eco $gate $x $y]
+    set inst [place_spare ${prefix}_${kind}_eco[expr {$index > 1 ? $index : ""}] $gate $x $y]
     foreach term [$inst getITerms] {
       if {[$term isInputSignal]} { $term connect $low_net }
     }
     $inst setDoNotTouch 1
-    incr added
   }
+  llength $spare_gates
 }
-puts "spare gates added to the groups: $added"
+# every group with room takes one set, then one more each, in turn, until the share is met
+for {set round 1} {$round == 1 || [spare_share] < 2.3} {incr round} {
+  set took 0
+  foreach group $groups room $rooms {
+    lassign $group prefix low x y
+    if {$room < ($round + 2) * $set_width} continue
+    if {$round > 1 && [spare_share] >= 2.3} break
+    dict incr sets $prefix
+    incr added [add_gate_set $prefix $low $x $y $round]
+    incr took
+  }
+  if {!$took} { error "no spare group has room for another set of gates" }
+}
+puts [format "spare gates added to %d of %d groups: %d, spares %.2f%% of the cells' area" [dict size $sets] [llength $groups] $added [spare_share]]
 
 global_connect
 
 detailed_placement
 # Cells that the trees and repairs left, once legalized, more than 21 um from every spare
-# group's centre get a group of gates and ties of their own beside them, inputs on its
-# tie-low net.
-proc centre_of_points {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-}
-proc cell_centre {inst} {
-  set box [$inst getBBox]
-  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set members {}
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} { dict lappend members $group [cell_centre $inst] }
-}
-set centres [dict values [dict map {group points} $members { centre_of_points $points }]]
-set next_group [expr {[tcl::mathfunc::max {*}[dict keys $members]] + 1}]
-set far {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} continue
-  lassign [cell_centre $inst] x y
-  set nearest 1e9
-  foreach centre $centres {
-    set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
-  }
-  if {$nearest > 21.0} { lappend far [list $x $y] }
-}
-set new_groups 0
-while {[llength $far]} {
-  lassign [lindex $far 0] x y
-  lassign [off_macros $x $y 0.6] x y
-  set prefix spare_$next_group
-  set low [place_spare ${prefix}_tielo TIELOx1_ASAP7_75t_R $x $y]
-  set low_net [odb::dbNet_create $block ${prefix}_low]
-  [$low findITerm L] connect $low_net
-  $low setDoNotTouch 1
-  foreach gate $spare_gates {
-    set kind [string tolower [lindex [split $gate _] 0]]
-    set inst [place_spare ${prefix}_${kind}_0 $gate $x $y]
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal]} { $term connect $low_net }
-    }
-    $inst setDoNotTouch 1
-  }
-  set far [lmap point $far { if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= 16.0} continue; set point }]
-  incr next_group
-  incr new_groups
-}
-puts "spare groups added beside far cells: $new_groups"
-if {$new_groups} {
+# group's centre get a group of gates and a tie of their own beside them; the stage's last
+# step does the same at 24 um for what the steps after this one add and move.
+set added [add_spare_groups [cells_beyond_reach 21.0] 16.0]
+puts "spare cells added beside far cells: [llength $added]"
+if {[llength $added]} {
   global_connect
   detailed_placement
 }
@@ -610,6 +629,56 @@ if {[llength $resized]} {
   extract_and_read
   puts "ready's hold at FF on the routed wires: [format %.1f [ready_hold]] ps"
 }
+# A ready end that still misses setup behind its own delay cell loses the cell where the
+# hold it keeps without it stays at 2 ps or more in every scene, the guard's aim above:
+# the cell costs the end about twice at SS what it gives at FF, and the steps after the
+# padding (the routed repair, the gates back in SL, the registers in SL) can leave the
+# end more hold than the cell was sized for. The cell's delay is its arc's largest at the
+# scene's corner.
+proc hold_without {end pad} {
+  set arc [get_timing_edges -from [get_pins [$pad getName]/A] -to [get_pins [$pad getName]/Y]]
+  set fast [expr {max([get_property $arc delay_min_rise], [get_property $arc delay_min_fall])}]
+  set slow [expr {max([get_property $arc delay_max_rise], [get_property $arc delay_max_fall])}]
+  set left 1e9
+  foreach scene {func_fast shift_fast func_slow shift_slow} {
+    set path [lindex [find_timing_paths -to $end -path_delay min -scene $scene] 0]
+    if {$path eq ""} continue
+    set cost [expr {[string match *_fast $scene] ? $fast : $slow}]
+    set left [expr {min($left, [sta::time_sta_ui [$path slack]] - $cost)}]
+  }
+  return $left
+}
+set trimmed {}
+foreach path [find_timing_paths -from [get_ports context_tready] -path_delay max -scene func_slow \
+    -group_path_count 400 -slack_max 0.0] {
+  set end [$path endpoint]
+  set pad [output_driver [[sta::sta_to_db_pin $end] getNet]]
+  if {$pad eq "" || ![string match hold_ready* [$pad getName]]} continue
+  set left [hold_without $end $pad]
+  puts [format "%s: setup %.1f ps at SS behind %s, hold %.1f ps without it" [get_full_name $end] \
+    [sta::time_sta_ui [$path slack]] [$pad getName] $left]
+  if {$left >= 2.0} { lappend trimmed [$pad getName] }
+}
+puts "delay cells taken off the ready's ends short of setup: [llength $trimmed] ($trimmed)"
+if {[llength $trimmed]} {
+  remove_fillers
+  global_route -start_incremental
+  remove_buffers {*}$trimmed
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc $::env(STAGE_OUT)/drc.rpt
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  extract_and_read
+  puts "ready's hold at FF on the routed wires: [format %.1f [ready_hold]] ps"
+}
+
+# last: every cell within reach of a spare group, after all that this stage added and moved
+settle_spare_reach 24.0 $route_args $fillers
+detailed_route -check_only -output_drc $::env(STAGE_OUT)/drc.rpt
+check_routed_wires
+extract_and_read
+
 source flow/figures.tcl
 report_scene_figures $::env(STAGE_OUT)/timing.rpt
 report_checks -from [get_ports context_tready] -path_delay max -digits 1 -scene func_slow > $::env(STAGE_OUT)/ports.rpt

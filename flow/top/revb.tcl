@@ -196,17 +196,17 @@ if {![string match AO21* [[$answer_gate getMaster] getName]]} {
   error "the answer bit comes from [[$answer_gate getMaster] getName]"
 }
 # The read nets arrive last, so their NAND and the merging gate take the spares nearest
-# to the read nets' drivers.
+# to the read nets' drivers and the answer bit's gate, which the merging gate drives.
 lassign [location $answer_gate] x y
-set read_xs {}
-set read_ys {}
+set read_xs [list $x]
+set read_ys [list $y]
 foreach net $read_terms {
   lassign [location [[eco_driver $net] getInst]] rx ry
   lappend read_xs $rx
   lappend read_ys $ry
 }
-set rx [expr {[tcl::mathop::+ {*}$read_xs] / 2}]
-set ry [expr {[tcl::mathop::+ {*}$read_ys] / 2}]
+set rx [expr {[tcl::mathop::+ {*}$read_xs] / [llength $read_xs]}]
+set ry [expr {[tcl::mathop::+ {*}$read_ys] / [llength $read_ys]}]
 set keep_status [eco_gate NAND2x1 $rx $ry status_keep [list A [lindex $read_terms 0] B [lindex $read_terms 1]]]
 set other [eco_pin_net $answer_gate B]
 set other_n [eco_gate INVx1 $rx $ry status_other_n [list A $other]]
