@@ -11,7 +11,9 @@ the outline and every instance of the base and is handed off in the same form.
 
 Figures on this page come from release 1.2 (``runs/release_1_2.rst``): the partition of
 release 1.1 (run 72) and the top laid out again from the mended RTL (run 82), their
-sign-off runs (runs 79, 80, 83, 84 and 86) and ``make handoff`` on those databases.
+sign-off runs (runs 79, 80, 83, 84 and 86) and ``make handoff`` on those databases. The
+tree at commit 8cabd89 builds another top layout (run 87, ``runs/top_repair.rst``), with the
+same ports, outline, partition and RTL, which has been neither signed off nor handed off.
 
 Views
 -----
@@ -326,7 +328,8 @@ Open
        over about 450 ps of insertion leaves a window narrower than the smallest delay
        cell that pads hold at FF (plan, "Port budgets"). A chip that drives the ready a
        few picoseconds earlier than its budget allows keeps margin, and so would a
-       shallower clock in both levels
+       shallower clock in both levels. On run 87's top the flow reads −0.2 ps on
+       ``context_tdata[33]`` and flat timing meets every port
    * - Revision B's top
      - The ECO's OR of the flag into the skid register's bit 19 misses in the flow
        (−4.2 ps), listed; sign-off's slack check on the same layout reads +3.9 ps there
@@ -334,8 +337,9 @@ Open
        ended in SIGNOFF PASS with setup +0.03 ps and hold +0.6 ps, so the margin there is a
        fraction of a picosecond
    * - The top's spare reach
-     - 26.2 um from a spare group's centre to the farthest cell, 89 cells beyond the 25 um
-       of the requirements, listed
+     - 26.2 um from a spare group's centre to the farthest cell of release 1.2's top, 89
+       cells beyond the 25 um of the requirements; run 87's top meets it (18.9 um) and
+       awaits sign-off and hand-off
    * - Reading the views back
      - No chip-level tool has yet read the views. The top's LEF pins were compared with
        its DEF, not with its GDS

@@ -985,6 +985,39 @@ that explains a row is named in its last column.
      - -
      - 6,388
      - release_1_2.rst
+   * - 87
+     - xsm_top and revision B
+     - RTL of 08f6739, rebuilt from a clean build folder; port stage trials on the same routed top
+     - final
+     - -169.0 to 0.0
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - top_repair.rst
+   * - 87
+     - xsm_top
+     - RTL of 08f6739, port stage of 8cabd89
+     - final
+     - -0.2
+     - -0.2
+     - +1.9
+     - -
+     - 0
+     - 6,369
+     - top_repair.rst
+   * - 87
+     - xsm_top (revision B)
+     - run 87's top with the ECO of 8cabd89
+     - final
+     - -0.2
+     - -0.2
+     - +1.7
+     - -
+     - 0
+     - 6,369
+     - top_repair.rst
 
 Run 1 was the bring-up of the tools, constraints and floorplan on a netlist made only for
 that, whose SRAM read into a 16-bit multiply in one cycle can't meet 678 ps. Its setup
@@ -998,4 +1031,5 @@ Pictures of the routed levels: ``xsm_part.routed.png`` (the partition of release
 and 1.2, run 72), ``xsm_top.routed.png`` (release 1.2's top, run 82, with the clock pin
 over the middle column) and ``xsm_top.routed.zoom.png`` (run 82, the same window as the
 placed zoom), and revision B's top in the same window, ``xsm_top_b.routed.zoom.png`` (its
-ECO on run 82's top).
+ECO on run 82's top). Run 87's top, with the spare groups and port stage of 8cabd89:
+``xsm_top.run87.routed.png`` and ``xsm_top.run87.routed.zoom.png``.
