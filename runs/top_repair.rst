@@ -80,12 +80,17 @@ Results on run 87
 - Netlist checks (``make test-netlist``): scan shift through all 8 and 10 chains, the
   four-state reset simulation, equivalence of both routed netlists with the RTL, each seen
   to fail on its bad input.
+- Revision B on run 87: ``make equiv-revb REV=b`` proved both revised netlists equal to
+  the patched RTL; ``make scan-shift reset-sim SIM_REV=b`` passed; ``make xor`` found no
+  difference on any of the 16 layers below M1 between revision B's merged top and the
+  base's (316 s at four threads).
 
 Not run on this layout
 ----------------------
 
-Sign-off was not run on run 87's layouts: no configuration has a SIGNOFF verdict on them.
+Sign-off was not run on run 87's tops: no top configuration has a SIGNOFF verdict on them.
 The build folder on this machine started empty, so the partition's sign-off, which the
-top's reads, would have to run first, and the four runs take two to three hours; they are
-the next step. Revision B's equivalence, its netlist checks, the XOR below M1, the hand-off
-views and CI on these commits are listed in the README with what ran.
+top's reads, had to run first, and the four runs take two to three hours. The partition's
+sign-off was started at the end of the session on its unchanged layout (run 88, below).
+``make handoff`` was not run on run 87's databases, and CI did not run on these commits
+before the stop.
