@@ -13,7 +13,8 @@ Figures on this page come from release 1.2 (``runs/release_1_2.rst``): the parti
 release 1.1 (run 72) and the top laid out again from the mended RTL (run 82), their
 sign-off runs (runs 79, 80, 83, 84 and 86) and ``make handoff`` on those databases. The
 tree at commit 8cabd89 builds another top layout (run 87, ``runs/top_repair.rst``), with the
-same ports, outline, partition and RTL, which has been neither signed off nor handed off.
+same ports, outline, partition and RTL. It is not yet signed off; ``make handoff`` wrote its
+views, whose figures this page does not yet give.
 
 Views
 -----

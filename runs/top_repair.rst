@@ -92,5 +92,6 @@ Sign-off was not run on run 87's tops: no top configuration has a SIGNOFF verdic
 The build folder on this machine started empty, so the partition's sign-off, which the
 top's reads, had to run first, and the four runs take two to three hours. The partition's
 sign-off was started at the end of the session on its unchanged layout (run 88, below).
-``make handoff`` was not run on run 87's databases, and CI did not run on these commits
-before the stop.
+``make handoff`` wrote the views of both levels and revisions from run 87's databases in
+132 s; the integration notes still give release 1.2's figures. CI did not run on these
+commits before the stop.
