@@ -91,7 +91,8 @@ Not run on this layout
 Sign-off was not run on run 87's tops: no top configuration has a SIGNOFF verdict on them.
 The build folder on this machine started empty, so the partition's sign-off, which the
 top's reads, had to run first, and the four runs take two to three hours. The partition's
-sign-off was started at the end of the session on its unchanged layout (run 88, below).
+sign-off ran at the end of the session on its unchanged layout: run 88, SIGNOFF PASS, 28
+checks, setup +1.1 ps and hold +7.4 ps, 131.8 mW, as run 79 (``signoff/xsm_part.run88.txt``).
 ``make handoff`` wrote the views of both levels and revisions from run 87's databases in
 132 s; the integration notes still give release 1.2's figures. CI did not run on these
 commits before the stop.
